@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan added the cases R1 to R6. Every finding below held for the
+plan as first written, and the plan and ``interface.rst`` were corrected.
+The last column names the bench run (``+test=NAME`` of ``tb/mda_tb.sv``) or
+the flow run that shows the fix. Runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - At four looks the scheduler takes set B for patch p+1 while the ingest
+       takes set A for p+2 and the fit still reads A for p. Set A is never
+       idle and p+2 runs with p's settings.
+     - serious
+     - The ingest copies the set into the tag of its half and disarms it.
+       ``lk_ready`` stays low until the next set is armed.
+     - ``settings``: settings rewritten for every patch at four, five and
+       eight looks, one set armed late
+   * - DR2
+     - A frame over blocks 0 to 7 with first on block 0 cleared only block 0,
+       so blocks 1 to 7 added to the last frame and a full-scale block
+       wrapped after 65 frames.
+     - serious
+     - A written flag per range block, cleared by a first patch, a write into
+       an unwritten block and a saturating add.
+     - ``frames``: three frames with different shifts and a full-scale frame
+   * - DR3
+     - With round 1 on partitions 1 to 3, six banks had a reader east of the
+       column and about 126 wires ran over banks.
+     - serious
+     - Round 1 is (6,7) on 0, (5,6) on 1 with its streams swapped, (4,5) on 3,
+       and the bank slots follow the readers.
+     - ``looks8``; the top's global route with no overflow in the west
+       channel
+   * - DR4
+     - A core reset at bin 200 made the ingest write bins 200 to 511 as 0 to
+       311, and later halves mixed two patches.
+     - serious
+     - A fixed sample order, bin counting, and a drop up to the end of the
+       patch, counted in ``DROPS``.
+     - ``drops``: core reset in mid-patch, early and missing last,
+       out-of-range look, each followed by a correct patch
+   * - DR5
+     - After the late change a look of zeros marks every word of two pairs,
+       and their mean is 0/0.
+     - serious
+     - Such a pair takes a shift of zero and sets its mask bit.
+     - ``tb/shift_fit_tb.sv`` with zero, one and all words of a pair marked
+   * - DR6
+     - Thirteen to fifteen lanes need five passes of 1,024 cycles and do not
+       keep five looks ingest-bound, and lanes past +31 reached the next
+       block.
+     - serious
+     - 16 to 24 lanes, a pass of at most 1,080 cycles, lanes past +31 masked,
+       zero fill at each line.
+     - ``workload`` prints ``patch_cycles``; the pass bound is an assertion
+       in ``corr_ctrl`` and the bench checks ``CORR_MAX``
+   * - DR7
+     - Partition 3's feed of 136 wires and the fit shared a 22.5 um strip.
+     - serious
+     - A south strip of at least 40 um kept clear of logic, pins at the
+       master's south-east corner, the fit moved to the east channel.
+     - the top's global route with no overflow in the south strip
+   * - DR8
+     - The detector strip beside the notch was 32.5 um wide against 47 um
+       needed.
+     - serious
+     - W derived from the strips, detector across the inner corner, top
+       utilization recomputed from synthesis.
+     - the utilization script on the placed top
+   * - DR9
+     - A core reset after a header and one coefficient left the consumer two
+       words out of step.
+     - minor
+     - A fixed marker in the header, and the consumer is reset with
+       ``rst_n``.
+     - ``backpressure``: the first result word after a core reset is a
+       header
+   * - DR10
+     - A registered partition reset would clear the partitions during shift.
+     - minor
+     - ``rst_n`` reaches the partitions unregistered, and the ``scan_mode``
+       bypass sits after the last flop of every reset synchronizer.
+     - the scan shift simulation through every chain
+   * - DR11
+     - A 32-bit curvature reads a peak of 3.0e9 with neighbours of 1.5e9 as
+       positive.
+     - minor
+     - A 34-bit curvature, end and sign registers, a kept bit-31 register.
+     - ``peak``: a peak near full scale; the registers in the netlist
+   * - DR12
+     - A range block above 3 at six or more looks overlaps the other pair's
+       half of the surface.
+     - minor
+     - The write is refused and flagged ``BLOCK_RANGE``.
+     - ``regport``: block 5 at eight looks
+   * - DR13
+     - SRAM figures were read at the smallest clock slew.
+     - minor
+     - Figures restated at the tree's slew, hold cells sized from them.
+     - sign-off hold at both corners on every SRAM input
+   * - DR14
+     - 68 um pin channels carried two 379-pin edges, read registers and hold
+       cells.
+     - minor
+     - 90 um pin channels.
+     - the top's global route with no overflow in the pin channels
+   * - R1
+     - A dropped patch took the next set for the following patch, so no
+       partition saw ``last``, or a dropped first patch let the new frame
+       add to the old surface.
+     - serious
+     - A dropped patch consumes its set and abandons its frame, and patches
+       are discarded until one marked first. The drop after reset consumes
+       no set.
+     - ``drops``: a dropped last patch and a dropped first patch
+   * - R2
+     - A ready registered at the sender's input lets the sender show the
+       same word twice, so shifts are weighted wrongly and result words
+       repeat.
+     - serious
+     - ``pk_ready`` and ``res_ready`` enable the sender's output register
+       directly; the receivers' ready outputs stay registered, with skid
+       buffers.
+     - ``backpressure`` with ``res_ready`` toggling every cycle; every run
+       checks each result against the model
+   * - R3
+     - A fit starting halfway through a pseudo-inverse load used 12 new and
+       12 old words.
+     - serious
+     - Writes go to a loaded copy, and a commit makes the whole matrix
+       active at the next fit start. The header names the matrix used.
+     - ``regport``: a load and commit during traffic
+   * - R4
+     - An invalid pair entered the fit as a shift of zero and gave false
+       cubic and quartic terms with no warning.
+     - serious
+     - The header's void bit is set whenever the mask is not zero.
+     - ``tb/shift_fit_tb.sv``
+   * - R5
+     - End and sign flags loaded with ``pk_data`` put a block's mark on the
+       next block's word.
+     - serious
+     - Both flags load when the divide starts and hold until the peak word
+       loads, and the three registers are kept through synthesis.
+     - not built yet: the ECO bench with one bad and one good block; the
+       registers are checked in the frozen netlist
+   * - R6
+     - An arm write pending across a core reset armed a set whose settings
+       the reset had erased.
+     - serious
+     - A written bit per set, cleared by core reset. An arm of an unwritten
+       set is refused and flagged ``ARM_UNWRITTEN``.
+     - ``regport``: an arm pending across a core reset

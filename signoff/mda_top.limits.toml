@@ -1,0 +1,68 @@
+# Teesta-MDA top level, mda_top: the specification's limits.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size of the top's own logic is 13,000 cells; this is the ceiling.
+cells = 26000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[timing]
+max_delay_ns = 8.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.503
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "rp_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = "lk_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "rp_*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# One patch every 5,120 cycles at five looks, within 1%.
+[[goal]]
+figure = "bench_patch_cycles"
+max = 5171
