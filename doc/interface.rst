@@ -183,7 +183,9 @@ Each sample gives p = I*I + Q*Q (unsigned, 32 bits). It is normalized to
   and otherwise ``msb(m) - 7``, where msb is the index of the leading one.
   The largest value of the line then maps to 128 to 255.
 
-Only patches that are written to a bank update the derived shifts.
+Every look line that is written updates the derived shift of its look,
+including the lines of a patch that is later dropped. This never shows,
+because after a drop the next written patch must be marked first.
 
 Bank packing
 ~~~~~~~~~~~~
@@ -224,15 +226,19 @@ frame-open state, which is clear after reset.
    * - Mismatch in a patch (wrong look or line, early or missing last, look
        at or above N)
      - The patch is dropped: the mismatching sample and every following one
-       up to and including the next sample with look N-1, line 1 and last
-       set are dropped. Its set is consumed, the open frame is abandoned,
+       up to and including the first sample with look N-1, line 1 and last
+       set are dropped (the mismatching sample itself ends the drop if it
+       has those values). Its set is consumed, the open frame is abandoned,
        and the drop is flagged and counted. The next patch uses the same
        half and must be marked first to be written.
    * - After a core reset
      - ``lk_ready`` stays low until the next set (A) is armed. The ingest
        then drops samples up to and including one with look N-1, line 1 and
        last set, where N is that set's look count. This drop is flagged and
-       counted but consumes no set.
+       counted when set A is armed, and consumes no set.
+   * - A discarded patch that mismatches
+     - It is dropped as above, and flagged and counted both as a discard
+       and as a drop.
 
 Correlation, surface and peak
 ------------------------------
@@ -304,7 +310,8 @@ l holding the largest value. With y0 = y(l), ym = y(l-1) and yp = y(l+1):
 * The end flag is set when l is 0 or 63, and the offset is then 0.
 * Otherwise c = ym - 2 y0 + yp, a 34-bit signed value. When c is 0 the
   offset is 0. Otherwise the offset is ``(ym - yp) * 1024 / (2 c)``, the
-  quotient truncated toward zero (so -0.5 < offset/1024 < 0.5).
+  quotient truncated toward zero. Its magnitude is at most 512, which is
+  reached when yp equals y0.
 * The shift is ``(l - 32) * 1024 + offset``, a signed 16-bit value in bins
   with 10 fractional bits.
 
@@ -372,7 +379,10 @@ A frame leaves as four words on ``res``: the header, then c(0), c(1), c(2).
      - invalid-pair mask
 
 The consumer of ``res`` is reset with ``rst_n``. After a core reset the first
-result word is always a header.
+result word is always a header. ``FRAMES`` and the header's frame count
+advance when c(2) is loaded into the output register. While a frame's words
+wait on ``res``, the fit holds ``pk_ready`` low, so a long stall holds the next
+frame's peak words in the partitions and, behind them, the ingest.
 
 Register port
 -------------
@@ -401,8 +411,9 @@ low. Addresses are byte addresses of 32-bit registers, and bits 1:0 must be
        acknowledge comes once.
    * - Register-port reset during an access
      - ``rp_ack`` falls at once. The access is executed in full or not at
-       all; the order is free. The next access after the reset is executed
-       normally.
+       all; the order is free. The master drops ``rp_req`` with its reset;
+       a request held high through the reset is executed again. The next
+       access after the reset is executed normally.
    * - First access after either reset ends
      - Executed normally.
 
@@ -448,8 +459,9 @@ Register map
    * - 0x01C
      - ``CORR_MAX``
      - R
-     - longest correlation of one pair, in cycles from start to done, over
-       patches not marked last, since reset
+     - longest correlation of one pair, over patches not marked last, since
+       reset: cycles from the top's ``pt_start`` register to its ``pt_done``
+       register, in 15:0, saturating
    * - 0x020
      - ``PINV_CTRL``
      - R, W
@@ -461,8 +473,10 @@ Register map
      - loaded pseudo-inverse, P(r, j) at 0x100 + 4 (8 r + j), signed in
        15:0, read back sign-extended
 
-Any other address reads 0, and a write to it is ignored and flags
-``BAD_ADDR``.
+Any other address, and any address with bits 1:0 not zero, reads 0, and a
+write to it is ignored and flags ``BAD_ADDR``. Writes to the read-only
+registers and to reserved bits are ignored without a flag. On a write
+acknowledge ``rp_rdata`` holds the register's value from before the write.
 
 Settings sets
 ~~~~~~~~~~~~~
@@ -503,16 +517,36 @@ unchanged. A write to a set is ignored and flagged in these cases:
        accepted write marked first (none after reset)
      - ``LOOKS_CHANGE``
 
+A write that meets several of these cases sets every flag that applies.
 An arm of a set that has not been written since the core reset is ignored
 and flags ``ARM_UNWRITTEN``. An arm of a set that is already armed changes
 nothing.
+
+.. list-table:: Requests that meet in one cycle
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Arm of a set and the ingest taking it
+     - The set ends disarmed, and the arm changes nothing
+   * - Write to a set and the ingest taking it
+     - The write is refused with ``SET_BUSY``
+   * - Commit and a fit start with nothing pending
+     - The commit waits for the next fit
+   * - ``PINV`` write and a fit start while a commit is pending
+     - The write is refused with ``PINV_BUSY``
+   * - ``STATUS`` clear and an event on the same bit
+     - The flag stays set
+   * - ``DROPS`` write and a drop or discard
+     - The counter reads 1
 
 Pseudo-inverse
 ~~~~~~~~~~~~~~
 
 Software writes the 24 ``PINV`` words into the loaded copy and then commits
 it. A commit stays pending until the next fit starts, and the whole matrix
-then becomes active at once for that fit. The header names the matrix that
+then becomes active at once for that fit. Column 7 is never used, since
+there is no pair 7. The header names the matrix that
 each fit used. While a commit is pending, writes to ``PINV`` and further
 commits are ignored and flag ``PINV_BUSY``. After reset the active matrix is
 zero with identity 0.

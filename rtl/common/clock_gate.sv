@@ -1,0 +1,16 @@
+// Clock gate on the kit's scan-enabled latch cell
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_enable),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,58 @@
+// Look bank: two-port 512x32 SRAM, port A writes and port B reads.
+module look_bank (
+  input  logic        clk,
+  input  logic        wr_en,
+  input  logic [8:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        rd_en,
+  input  logic [8:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic [31:0] dout_b;
+  logic [31:0] dout_a_unused;
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (wr_en),
+    .A_WEN       (wr_en),
+    .A_REN       (1'b0),
+    .A_ADDR      (wr_addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout_a_unused),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (rd_en),
+    .B_WEN       (1'b0),
+    .B_REN       (rd_en),
+    .B_ADDR      (rd_addr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (dout_b),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+  // Read data leaves the macro late in the period, so it goes straight
+  // into this register and nowhere else.
+  always_ff @(posedge clk) begin
+    rd_data <= dout_b;
+  end
+
+endmodule
