@@ -233,6 +233,9 @@ module peak_finder (
     end
   end
 
+  // Marks belong to the word being loaded
+  assert property (@(posedge clk) disable iff (!rst_n) pk_load |-> peak_end_q == peak_end && curv_sign_q == curvature_q[33]);
+
   assign ready = !scanning_q;
   assign busy = scanning_q || stage_q != IDLE || pk_valid_q;
   assign pk_valid = pk_valid_q;

@@ -78,7 +78,7 @@ module pk_port (
   assign quiet = occupancy == 2'd0 && !arrived && !pk_ready;
 
   // buffer never overflows
-  assert property (@(posedge clk) !(push && occupancy == 2'd2 && !pop));
-  assert property (@(posedge clk) !(pop && occupancy == 2'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && occupancy == 2'd2 && !pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && occupancy == 2'd0));
 
 endmodule

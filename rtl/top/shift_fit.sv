@@ -368,6 +368,6 @@ module shift_fit (
 
   // A frame end can only follow the previous fit, whose closed inputs hold back the next
   // frame's peak words and so its end.
-  assert property (@(posedge clk) !frame_end || state == Idle);
+  assert property (@(posedge clk) disable iff (!rst_n) !frame_end || state == Idle);
 
 endmodule
