@@ -1,0 +1,156 @@
+# Teesta-MDA build, one level at a time (make place-mda_corr)
+
+.SUFFIXES:
+.DELETE_ON_ERROR:
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+LEVEL ?= mda_corr
+PROJECT_ROOT := $(CURDIR)
+B = build/$(LEVEL)
+export PROJECT_ROOT
+export LEVEL_BUILD := $(PROJECT_ROOT)/build/$(LEVEL)
+
+include tools/tools.mk
+CONFIG = flow/$(LEVEL)/config.mk
+-include $(CONFIG)
+
+export FLOW_HOME ?= /opt/orfs/flow
+KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+STDCELL_SLOW_LIB = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TECH_LEF = $(KIT)/lef/sg13g2_tech.lef
+STDCELL_LEF = $(KIT)/lef/sg13g2_stdcell.lef
+
+DESIGN_JSON = designs/$(LEVEL).json
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RESET_PORT = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["reset"]["port"])' $(DESIGN_JSON))
+FUNC_SDC = constraints/$(LEVEL).func.sdc
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+
+# The stock flow, run in the level's build folder
+FLOW_DIR = $(B)/flow
+RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(LEVEL)/base
+LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/$(LEVEL)/base
+stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(CONFIG) WORK_HOME=$(LEVEL_BUILD)/flow $(FLOW_TOOL_ARGS)
+
+# Stage stamps
+# $(call stamp,FILES,SECTIONS) writes a hash of the files and of the named
+# sections of the level's config.mk, and touches the stamp only when the hash
+# changes, so that make's dates follow content.
+STAGE_HEADERS = Design|Libraries|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing
+config_sections = awk '/^\# ($(STAGE_HEADERS))$$/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(CONFIG)
+define stamp
+	@mkdir -p $(@D)
+	@{ cat $(1) /dev/null; $(call config_sections,$(2)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Level targets
+.PHONY: synth floorplan place equiv early check-floorplan picture timing ci
+synth-%:
+	$(MAKE) --no-print-directory LEVEL=$* synth
+floorplan-%:
+	$(MAKE) --no-print-directory LEVEL=$* floorplan
+place-%:
+	$(MAKE) --no-print-directory LEVEL=$* place
+equiv-%:
+	$(MAKE) --no-print-directory LEVEL=$* equiv
+early-%:
+	$(MAKE) --no-print-directory LEVEL=$* early
+check-floorplan-%:
+	$(MAKE) --no-print-directory LEVEL=$* check-floorplan
+picture-%:
+	$(MAKE) --no-print-directory LEVEL=$* picture
+timing-%:
+	$(MAKE) --no-print-directory LEVEL=$* timing
+ci-%:
+	$(MAKE) --no-print-directory LEVEL=$* ci
+
+synth: $(B)/synth.v
+floorplan: $(B)/floorplan.def
+place: $(B)/placed.def
+equiv: $(B)/equiv/passed
+early: $(B)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def
+check-floorplan: $(B)/placed.def
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(B)/placed.def --config $(CONFIG)
+picture: runs/$(LEVEL)_placed.png
+timing: $(B)/place_timing.rpt
+
+# Continuous integration of one level: the flow through placement, the
+# equivalence of its netlist, the early sign-off and the floorplan check,
+# which must also reject its deliberately bad case.
+ci: place equiv early check-floorplan
+	if python3 scripts/check_floorplan.py --level $(LEVEL) --def tests/cases/$(LEVEL)_bad_floorplan.def \
+	    --config $(CONFIG); then echo "floorplan check passed a bad floorplan"; exit 1; fi
+	echo "floorplan check rejected its bad case, as it must"
+ci-corr: ci-mda_corr
+	@echo "partition CI passed"
+
+# Synthesis
+SYNTH_SOURCES = $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk
+$(B)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_SOURCES),Design|Libraries|Synthesis)
+
+$(B)/synth.v: $(B)/synth.hash
+	rm -rf $(B)/synth && mkdir -p $(B)/synth
+	printf '%s\n' $(RTL_FILES) > $(B)/synth/files.txt
+	SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILE_LIST=$(B)/synth/files.txt SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_LIBS="$(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	  SYNTH_CELL_LEFS="$(STDCELL_LEF) $(ADDITIONAL_LEFS)" \
+	  SYNTH_RESET=$(RESET_PORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_KEEP_REGISTERS="$(KEEP_REGISTERS)" SYNTH_OUT=$(B)/synth \
+	  $(synthesize) 2>&1 | tee $(B)/synth/synth.log
+	python3 scripts/count_cells.py $(B)/synth/synth.v $(addprefix --lib ,$(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)) | tee $(B)/synth/count.txt
+	cp $(B)/synth/synth.v $@
+
+# Floorplan: netlist into the flow, scan swap, pins, SRAM, grid
+FLOORPLAN_SOURCES = $(B)/synth.hash $(FUNC_SDC) tools/tools.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
+  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl flow/scan/swap.tcl \
+  flow/hooks/keep_registers.tcl
+$(B)/floorplan.hash: $(B)/synth.hash FORCE
+	$(call stamp,$(FLOORPLAN_SOURCES),Design|Libraries|Floorplan)
+
+$(B)/floorplan.odb: $(B)/floorplan.hash $(B)/synth.v
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(LOGS)/1_* $(LOGS)/2_* $(LOGS)/3_*
+	cp $(B)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(stock_flow) do-1_synth do-floorplan
+	! grep -hE '$(UNMATCHED_SDC)' $(LOGS)/1_*.log $(LOGS)/2_*.log
+	cp $(RESULTS)/2_floorplan.odb $@
+
+$(B)/floorplan.def: $(B)/floorplan.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(run_layout_script) flow/common/write_views.tcl
+
+# Placement: first placement, scan stitch, global and detailed placement
+PLACE_SOURCES = $(B)/floorplan.hash tools/tools.mk flow/scan/stitch.tcl flow/hooks/scan_stitch.tcl \
+  flow/hooks/check_design.tcl
+$(B)/place.hash: $(B)/floorplan.hash FORCE
+	$(call stamp,$(PLACE_SOURCES),Placement)
+
+$(B)/place.odb: $(B)/place.hash $(B)/floorplan.odb
+	rm -f $(RESULTS)/3_* $(LOGS)/3_*
+	$(stock_flow) do-place
+	! grep -hE '$(UNMATCHED_SDC)' $(LOGS)/3_*.log
+	cp $(RESULTS)/3_place.odb $@
+
+$(B)/placed.def: $(B)/place.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(B)/placed.v $(run_layout_script) flow/common/write_views.tcl
+
+$(B)/place_timing.rpt: $(B)/place.odb
+	SLOW_LIBS="$(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)" FAST_LIBS="$(STDCELL_FAST_LIB) $(ADDITIONAL_FAST_LIBS)" \
+	  LAYOUT_DB=$< LAYOUT_SDC=$(FUNC_SDC) $(run_layout_script) flow/common/report_placed.tcl > $@
+	grep -E "worst slack|TNS" $@
+
+runs/$(LEVEL)_placed.png: $(B)/placed.def
+	LAYOUT_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(ADDITIONAL_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/picture.tcl
+
+# Equivalence of the placed netlist with the RTL
+include tools/equiv.mk

@@ -1,0 +1,47 @@
+# mda_corr, the correlator partition
+
+# Design
+export DESIGN_NAME = mda_corr
+export DESIGN_NICKNAME = mda_corr
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mda_corr.func.sdc
+
+# Libraries
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SURFACE_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(SURFACE_SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(SURFACE_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(SURFACE_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(SURFACE_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_HOME)/lib/$(SURFACE_SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Synthesis
+# The peak finder's end flag and curvature sign are unread, and its mark
+# register is constant, until the invalid-mark ECO uses them.
+export KEEP_REGISTERS = *peak_end_q* *curv_sign_q* *pk_mark_q*
+
+# Floorplan
+export DIE_AREA = 0 0 611.52 1020.6
+export CORE_AREA = 9.6 7.56 601.92 1013.04
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/hooks/keep_registers.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/mda_corr/pins.tcl
+export MACRO_PLACE_HALO = 5 5
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mda_corr/floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/mda_corr/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/hooks/scan_stitch.tcl
+export SCAN_CHAINS = clk:0,1,2,3
+export SCAN_MAX_LENGTH = 600
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/pre_global_route.tcl
