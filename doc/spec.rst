@@ -264,9 +264,22 @@ Size
 ----
 
 The plan estimated 16,000 cells a partition at 16 lanes and 13,000 in the
-top, 77,000 in all. Cells are counted at the first synthesis, and ``LANES``
-is then set to bring a partition nearest 16,000 cells, within 16 to 24. The
-counts and the chosen value are recorded in ``runs/``.
+top, 77,000 in all. The first synthesis of the partition gave 13,175 cells
+at 16 lanes (12,577 without buffers, 2,001 flops), 18% under the estimate.
+Trial syntheses gave 15,585 cells at 20 lanes and 17,662 at 24.
+
+We keep 16 lanes and correct the planned partition size to about 13,200
+cells. Twenty lanes would come nearest 16,000 cells, but ceil(64 / 20) is
+still four passes, so the extra 2,400 cells would correlate nothing that 16
+lanes do not, and the longest pass would rise from 1,066 to 1,078 of its
+1,080 cycles. Twenty-four lanes need three passes, but their surface update
+(48 accesses) and six-word window fill break the 1,080-cycle pass bound. The
+counts and the outline derived from them are in ``runs/corr_outline.rst``.
+
+The partition's outline is 611.52 x 1,020.6 um (core 592.32 x 1,005.48 um).
+It follows from 52% utilization of the core less the surface SRAM and its
+halo, with the standard cells grown by scan (2,001 flops at 14.51 um2 more
+each) and by 15% for the clock tree and repairs.
 
 Floorplan
 ---------
