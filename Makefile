@@ -12,6 +12,7 @@ export PROJECT_ROOT
 export LEVEL_BUILD := $(PROJECT_ROOT)/build/$(LEVEL)
 
 include tools/tools.mk
+include tools/sim.mk
 CONFIG = flow/$(LEVEL)/config.mk
 -include $(CONFIG)
 
@@ -154,3 +155,95 @@ runs/$(LEVEL)_placed.png: $(B)/placed.def
 
 # Equivalence of the placed netlist with the RTL
 include tools/equiv.mk
+
+# Back end of a hardened level: clock tree, routing, GDS and views
+include tools/backend.mk
+.PHONY: cts grt route gds views views-placed signoff-level
+cts-%:
+	$(MAKE) --no-print-directory LEVEL=$* cts
+grt-%:
+	$(MAKE) --no-print-directory LEVEL=$* grt
+route-%:
+	$(MAKE) --no-print-directory LEVEL=$* route
+gds-%:
+	$(MAKE) --no-print-directory LEVEL=$* gds
+views-%:
+	$(MAKE) --no-print-directory LEVEL=$* views
+views-placed-%:
+	$(MAKE) --no-print-directory LEVEL=$* views-placed
+signoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* signoff-level
+
+cts: $(B)/cts.odb
+grt: $(B)/grt.odb
+route: $(B)/final.def
+gds: $(B)/final.gds
+views: $(B)/views/$(LEVEL).lef $(foreach corner,slow typ fast,$(B)/views/$(LEVEL)_$(corner).lib)
+views-placed: $(B)/views/placed/$(LEVEL).lef
+
+# Clock tree, the SRAM clocks and timing repair against the tree
+CTS_SOURCES = $(B)/place.hash tools/tools.mk tools/backend.mk $(TIMING_SDC) $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(B)/cts.hash: $(B)/place.hash FORCE
+	$(call stamp,$(CTS_SOURCES),Clock tree)
+
+$(B)/cts.odb: $(B)/cts.hash $(B)/place.odb
+	rm -f $(RESULTS)/4_* $(LOGS)/4_*
+	$(stock_flow) do-cts
+	! grep -hE '$(UNMATCHED_SDC)' $(LOGS)/4_*.log
+	cp $(RESULTS)/4_cts.odb $@
+
+# Global routing with its repairs and antenna diodes
+GRT_SOURCES = $(B)/cts.hash tools/tools.mk tools/backend.mk $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
+$(B)/grt.hash: $(B)/cts.hash FORCE
+	$(call stamp,$(GRT_SOURCES),Routing)
+
+$(B)/grt.odb: $(B)/grt.hash $(B)/cts.odb
+	rm -f $(RESULTS)/5_* $(LOGS)/5_*
+	$(stock_flow) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+# Detailed routing, antenna repair and fill cells
+$(B)/route.hash: $(B)/grt.hash FORCE
+	$(call stamp,$(B)/grt.hash,Routing|Finishing)
+
+$(B)/route.odb: $(B)/route.hash $(B)/grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
+	$(stock_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+# Final database, DEF, netlist and parasitics
+$(B)/final.odb: $(B)/route.odb
+	rm -f $(RESULTS)/6_* $(LOGS)/6_*
+	$(stock_flow) do-finish
+	cp $(RESULTS)/6_final.odb $@
+
+$(B)/final.def: $(B)/final.odb
+	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.v $(B)/final.v
+
+# GDS, streamed by the flow from its own DEF so that the LEF paths hold
+$(B)/final.gds: $(B)/final.def
+	$(stock_flow) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# Views for the level above, each written in a session of its own
+VIEW_SDC = constraints/$(LEVEL).views.sdc
+view_libs = $(STDCELL_$(1)_LIB) $(ADDITIONAL_$(1)_LIBS)
+STDCELL_TYP_LIB = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+$(B)/views/$(LEVEL).lef: $(B)/final.odb
+	mkdir -p $(@D)
+	LAYOUT_DB=$< VIEW_LEF=$@ $(run_layout_script) flow/common/abstract.tcl
+
+$(B)/views/$(LEVEL)_%.lib: $(B)/final.odb $(VIEW_SDC)
+	mkdir -p $(@D)
+	LAYOUT_DB=$< VIEW_LIB=$@ VIEW_LIBRARY=$(LEVEL)_$* VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  VIEW_LIBS="$(call view_libs,$(shell echo $* | tr a-z A-Z))" $(run_layout_script) flow/common/abstract.tcl
+
+# Placed-stage abstract: the outline and pins are fixed from placement on
+$(B)/views/placed/$(LEVEL).lef: $(B)/place.odb
+	mkdir -p $(@D)
+	LAYOUT_DB=$< VIEW_LEF=$@ $(run_layout_script) flow/common/abstract.tcl
+
+# Whole sign-off run of the level
+signoff-level: $(B)/final.def $(B)/final.gds
+	signoff run $(SIGNOFF_CONFIG)

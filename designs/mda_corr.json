@@ -27,8 +27,45 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
-  "spec": "doc/interface.rst",
+  "bench": {
+    "top": "mda_tb",
+    "files": [
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/top/request_queue.sv",
+      "rtl/top/bank_arbiter.sv",
+      "rtl/top/look_bank.sv",
+      "rtl/top/bank_writer.sv",
+      "rtl/top/detector.sv",
+      "rtl/top/ingest.sv",
+      "rtl/top/read_router.sv",
+      "rtl/top/pair_scheduler.sv",
+      "rtl/top/pk_port.sv",
+      "rtl/top/fit_divider.sv",
+      "rtl/top/fit_multiplier.sv",
+      "rtl/top/shift_fit.sv",
+      "rtl/top/rp_frontend.sv",
+      "rtl/top/reg_file.sv",
+      "rtl/top/mda_top.sv",
+      "tb/mda_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_corr0",
+    "plusargs": [
+      "+test=workload",
+      "+test=looks",
+      "+test=frames",
+      "+test=fullscale",
+      "+test=drops",
+      "+test=regport",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/spec.rst",
   "model": "model/mda_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist"

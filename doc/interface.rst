@@ -201,7 +201,10 @@ Framing, drops and settings
 At each patch boundary the ingest takes the next set in turn (A, B, A, ...)
 once it is armed, copies it into the tag of the half it fills and disarms
 it. ``lk_ready`` is low at a patch boundary until that set is armed and the
-half to be filled has been released by the partitions.
+half to be filled has been released by the partitions. Since ``lk_ready``
+comes from a register, up to two samples of the next patch can be taken into
+the input registers before it falls. They wait there and are processed only
+after the set has been taken.
 
 A frame is a run of patches from one whose set is marked first to one whose
 set is marked last (a single patch may be both). The ingest keeps a
@@ -235,7 +238,9 @@ frame-open state, which is clear after reset.
      - ``lk_ready`` stays low until the next set (A) is armed. The ingest
        then drops samples up to and including one with look N-1, line 1 and
        last set, where N is that set's look count. This drop is flagged and
-       counted when set A is armed, and consumes no set.
+       counted when set A is armed, and consumes no set. The ingest cannot
+       tell bin 0 from any other bin, so the first patch after a reset is
+       lost even when the source starts cleanly.
    * - A discarded patch that mismatches
      - It is dropped as above, and flagged and counted both as a discard
        and as a drop.
@@ -518,8 +523,8 @@ unchanged. A write to a set is ignored and flagged in these cases:
      - ``LOOKS_CHANGE``
 
 A write that meets several of these cases sets every flag that applies.
-An arm of a set that has not been written since the core reset is ignored
-and flags ``ARM_UNWRITTEN``. An arm of a set that is already armed changes
+An arm of a set that has not been written since the core reset (a refused
+write does not count) is ignored and flags ``ARM_UNWRITTEN``. An arm of a set that is already armed changes
 nothing.
 
 .. list-table:: Requests that meet in one cycle

@@ -62,6 +62,7 @@ module corr_ctrl #(
 
   logic last_pass;
   logic pass_end;
+  logic [10:0] pass_age_q;
   logic in_pass;
 
   assign last_pass = int'(pass_q) == PASSES - 1;
@@ -167,13 +168,22 @@ module corr_ctrl #(
   assign pair = pair_q;
 
   // A pass, from its kick to the end of its write-back, stays within budget.
-  // A pass that had already begun PASS_CYCLES_MAX cycles ago has overrun it.
-  // The exact compares keep the cycles before the first reset out of it.
+  // The age counter only serves this bound; synthesis removes it.
   assign in_pass = state_q == PASS_KICK || state_q == PASS_RUN || state_q == WRITEBACK_KICK || state_q == WRITEBACK_WAIT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_age_q <= '0;
+    end else if (pass_start) begin
+      pass_age_q <= 11'd1;
+    end else if (in_pass && pass_age_q != '1) begin
+      pass_age_q <= pass_age_q + 11'd1;
+    end
+  end
 
   pass_cycles : assert property (
     @(posedge clk) disable iff (!rst_n)
-    in_pass && !pass_start |-> !($past(in_pass, mda_pkg::PASS_CYCLES_MAX) === 1'b1 && $past(pass_q, mda_pkg::PASS_CYCLES_MAX) === pass_q)
+    in_pass && !pass_start |-> pass_age_q < 11'(mda_pkg::PASS_CYCLES_MAX)
   );
 
 endmodule
