@@ -24,3 +24,10 @@ EQUIV_BUDGET_S = 1200
 # Simulation
 SIM_TOOL = poppy
 simulate = $(SIM_TOOL) sim
+
+# Every tool named here must be installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(FLOW_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
