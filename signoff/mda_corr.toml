@@ -18,6 +18,10 @@ sdc = ["constraints/mda_corr.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The partition is tested where it stands, so the bench also holds the top's banks
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Partition port budgets: 40% of the period on every port, counted from the
 # mean clock arrival, until flat timing revises them.
 [[timing.port]]
