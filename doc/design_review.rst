@@ -91,7 +91,8 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - minor
      - ``rst_n`` reaches the partitions unregistered, and the ``scan_mode``
        bypass sits after the last flop of every reset synchronizer.
-     - the scan shift simulation through every chain
+     - the scan shift simulation through every chain, partitions included
+       (``runs/scan_shift.rst``)
    * - DR11
      - A 32-bit curvature reads a peak of 3.0e9 with neighbours of 1.5e9 as
        positive.
