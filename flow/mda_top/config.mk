@@ -1,0 +1,70 @@
+# mda_top, the top level
+
+# Design
+export DESIGN_NAME = mda_top
+export DESIGN_NICKNAME = mda_top
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mda_top.func.sdc
+export TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/mda_top
+
+# Libraries
+# The partition is a hard macro with the views that its own flow writes, one
+# corner to a session. CORR_VIEWS may point elsewhere while it is open.
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+CORR_VIEWS ?= $(PROJECT_ROOT)/build/mda_corr/views
+export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(BANK_SRAM).lef $(CORR_VIEWS)/mda_corr.lef
+export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(BANK_SRAM).gds $(CORR_VIEWS)/mda_corr.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib $(CORR_VIEWS)/mda_corr_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib $(CORR_VIEWS)/mda_corr_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib $(CORR_VIEWS)/mda_corr_typ.lib
+export CORNERS = slow fast
+
+# Synthesis
+# The partitions are black boxes, timed through their views in the flow.
+export SYNTH_BLACKBOXES = mda_corr
+
+# Floorplan
+# An L: the rectangle W x H without its north-east quarter, where the
+# neighbouring corner-turn buffer sits. H is set by the bank column and W by
+# the west partitions, the column and the detector strip (runs/top_floorplan.rst).
+# The core keeps the same margin from every edge, the notch's included.
+DIE_WIDTH = 3093.12
+DIE_HEIGHT = 2207.52
+CORE_MARGIN_X = 11.52
+CORE_MARGIN_Y = 11.34
+export DIE_AREA = $(shell awk 'BEGIN { w = $(DIE_WIDTH); h = $(DIE_HEIGHT); \
+  printf "0 0 %.2f 0 %.2f %.2f %.2f %.2f %.2f %.2f 0 %.2f", w, w, h / 2, w / 2, h / 2, w / 2, h, h }')
+export CORE_AREA = $(shell awk 'BEGIN { w = $(DIE_WIDTH); h = $(DIE_HEIGHT); x = $(CORE_MARGIN_X); y = $(CORE_MARGIN_Y); \
+  printf "%.2f %.2f %.2f %.2f %.2f %.2f %.2f %.2f %.2f %.2f %.2f %.2f", \
+  x, y, w - x, y, w - x, h / 2 - y, w / 2 - x, h / 2 - y, w / 2 - x, h - y, x, h - y }')
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+# The floorplan script places every macro and its halo, so the macro placer
+# keeps no halo of its own around them.
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Placement
+# The top's logic sits closer to its connections at 0.70 than at 0.60, which
+# left two gcell edges of the west channel over capacity.
+export PLACE_DENSITY = 0.70
+# The chains are stitched after global placement, so that their wiring does
+# not pull on it. Stitched before it, as in the partition, they left six gcell
+# edges over capacity beside the bank column.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/scan_stitch.tcl
+export SCAN_CHAINS = clk:0,1,2,3,4,5,6,7 rp_clk:8
+export SCAN_MAX_LENGTH = 600
+export SCAN_SYNC_FIRST = *.stage1$$* *_sync.meta$$*
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
+
+# Clock tree
+# Hold into the banks' inputs needs margin at the slow corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl

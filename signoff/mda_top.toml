@@ -1,0 +1,128 @@
+# Top level mda_top
+include = "signoff/mda_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mda_top/synth.v"
+def = "build/mda_top/final.def"
+gds = "build/mda_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mda_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mda_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The surface SRAM inside each partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# The correlator partition, hardened by its own flow and read through the
+# views that it writes from its routed database, one corner to a session
+[[macro]]
+name = "mda_corr"
+lef = "build/mda_corr/views/mda_corr.lef"
+gds = "build/mda_corr/final.gds"
+lib = { slow = "build/mda_corr/views/mda_corr_slow.lib", typical = "build/mda_corr/views/mda_corr_typ.lib", fast = "build/mda_corr/views/mda_corr_fast.lib" }
+
+# Test ports in functional mode: a quarter of the period of the clock that
+# each chain shifts on, as in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 25]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in and stitched by the layout flow, and the RTL ties their scan outputs low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rp_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted at once and released through the two-stage reset synchronizer of their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rp_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift, and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "test mode pin, held by the tester and constant in every mode"
+
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rp_frontend.xreq_level", "u_reg_file.xack_level"]
+reason = "request level into clk and acknowledge level into rp_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rp_frontend.xreq_we", "u_rp_frontend.xreq_addr", "u_rp_frontend.xreq_wdata", "u_reg_file.xack_rdata"]
+reason = "held stable while the level that goes with them is high, and captured only once its synchronized copy is seen"
+
+# Supply
+# Fed where the TopMetal2 straps meet the die's edges: the west edge, the east
+# edge of the south half and the notch's east-facing edge.
+[power]
+sources.VDD = [
+  ["TopMetal2", 1.0, 98.76], ["TopMetal2", 1.0, 158.76], ["TopMetal2", 1.0, 218.76], ["TopMetal2", 1.0, 278.76],
+  ["TopMetal2", 1.0, 338.76], ["TopMetal2", 1.0, 398.76], ["TopMetal2", 1.0, 458.76], ["TopMetal2", 1.0, 518.76],
+  ["TopMetal2", 1.0, 578.76], ["TopMetal2", 1.0, 638.76], ["TopMetal2", 1.0, 698.76], ["TopMetal2", 1.0, 758.76],
+  ["TopMetal2", 1.0, 818.76], ["TopMetal2", 1.0, 878.76], ["TopMetal2", 1.0, 938.76], ["TopMetal2", 1.0, 998.76],
+  ["TopMetal2", 1.0, 1058.76], ["TopMetal2", 1.0, 1118.76], ["TopMetal2", 1.0, 1178.76], ["TopMetal2", 1.0, 1238.76],
+  ["TopMetal2", 1.0, 1298.76], ["TopMetal2", 1.0, 1358.76], ["TopMetal2", 1.0, 1418.76], ["TopMetal2", 1.0, 1478.76],
+  ["TopMetal2", 1.0, 1538.76], ["TopMetal2", 1.0, 1598.76], ["TopMetal2", 1.0, 1658.76], ["TopMetal2", 1.0, 1718.76],
+  ["TopMetal2", 1.0, 1778.76], ["TopMetal2", 1.0, 1838.76], ["TopMetal2", 1.0, 1898.76], ["TopMetal2", 1.0, 1958.76],
+  ["TopMetal2", 1.0, 2018.76], ["TopMetal2", 1.0, 2078.76], ["TopMetal2", 1.0, 2138.76], ["TopMetal2", 1543.56, 1118.76],
+  ["TopMetal2", 1543.56, 1178.76], ["TopMetal2", 1543.56, 1238.76], ["TopMetal2", 1543.56, 1298.76], ["TopMetal2", 1543.56, 1358.76],
+  ["TopMetal2", 1543.56, 1418.76], ["TopMetal2", 1543.56, 1478.76], ["TopMetal2", 1543.56, 1538.76], ["TopMetal2", 1543.56, 1598.76],
+  ["TopMetal2", 1543.56, 1658.76], ["TopMetal2", 1543.56, 1718.76], ["TopMetal2", 1543.56, 1778.76], ["TopMetal2", 1543.56, 1838.76],
+  ["TopMetal2", 1543.56, 1898.76], ["TopMetal2", 1543.56, 1958.76], ["TopMetal2", 1543.56, 2018.76], ["TopMetal2", 1543.56, 2078.76],
+  ["TopMetal2", 1543.56, 2138.76], ["TopMetal2", 3092.12, 98.76], ["TopMetal2", 3092.12, 158.76], ["TopMetal2", 3092.12, 218.76],
+  ["TopMetal2", 3092.12, 278.76], ["TopMetal2", 3092.12, 338.76], ["TopMetal2", 3092.12, 398.76], ["TopMetal2", 3092.12, 458.76],
+  ["TopMetal2", 3092.12, 518.76], ["TopMetal2", 3092.12, 578.76], ["TopMetal2", 3092.12, 638.76], ["TopMetal2", 3092.12, 698.76],
+  ["TopMetal2", 3092.12, 758.76], ["TopMetal2", 3092.12, 818.76], ["TopMetal2", 3092.12, 878.76], ["TopMetal2", 3092.12, 938.76],
+  ["TopMetal2", 3092.12, 998.76], ["TopMetal2", 3092.12, 1058.76],
+]
+sources.VSS = [
+  ["TopMetal2", 1.0, 68.76], ["TopMetal2", 1.0, 128.76], ["TopMetal2", 1.0, 188.76], ["TopMetal2", 1.0, 248.76],
+  ["TopMetal2", 1.0, 308.76], ["TopMetal2", 1.0, 368.76], ["TopMetal2", 1.0, 428.76], ["TopMetal2", 1.0, 488.76],
+  ["TopMetal2", 1.0, 548.76], ["TopMetal2", 1.0, 608.76], ["TopMetal2", 1.0, 668.76], ["TopMetal2", 1.0, 728.76],
+  ["TopMetal2", 1.0, 788.76], ["TopMetal2", 1.0, 848.76], ["TopMetal2", 1.0, 908.76], ["TopMetal2", 1.0, 968.76],
+  ["TopMetal2", 1.0, 1028.76], ["TopMetal2", 1.0, 1088.76], ["TopMetal2", 1.0, 1148.76], ["TopMetal2", 1.0, 1208.76],
+  ["TopMetal2", 1.0, 1268.76], ["TopMetal2", 1.0, 1328.76], ["TopMetal2", 1.0, 1388.76], ["TopMetal2", 1.0, 1448.76],
+  ["TopMetal2", 1.0, 1508.76], ["TopMetal2", 1.0, 1568.76], ["TopMetal2", 1.0, 1628.76], ["TopMetal2", 1.0, 1688.76],
+  ["TopMetal2", 1.0, 1748.76], ["TopMetal2", 1.0, 1808.76], ["TopMetal2", 1.0, 1868.76], ["TopMetal2", 1.0, 1928.76],
+  ["TopMetal2", 1.0, 1988.76], ["TopMetal2", 1.0, 2048.76], ["TopMetal2", 1.0, 2108.76], ["TopMetal2", 1.0, 2168.76],
+  ["TopMetal2", 1543.56, 1148.76], ["TopMetal2", 1543.56, 1208.76], ["TopMetal2", 1543.56, 1268.76], ["TopMetal2", 1543.56, 1328.76],
+  ["TopMetal2", 1543.56, 1388.76], ["TopMetal2", 1543.56, 1448.76], ["TopMetal2", 1543.56, 1508.76], ["TopMetal2", 1543.56, 1568.76],
+  ["TopMetal2", 1543.56, 1628.76], ["TopMetal2", 1543.56, 1688.76], ["TopMetal2", 1543.56, 1748.76], ["TopMetal2", 1543.56, 1808.76],
+  ["TopMetal2", 1543.56, 1868.76], ["TopMetal2", 1543.56, 1928.76], ["TopMetal2", 1543.56, 1988.76], ["TopMetal2", 1543.56, 2048.76],
+  ["TopMetal2", 1543.56, 2108.76], ["TopMetal2", 1543.56, 2168.76], ["TopMetal2", 3092.12, 68.76], ["TopMetal2", 3092.12, 128.76],
+  ["TopMetal2", 3092.12, 188.76], ["TopMetal2", 3092.12, 248.76], ["TopMetal2", 3092.12, 308.76], ["TopMetal2", 3092.12, 368.76],
+  ["TopMetal2", 3092.12, 428.76], ["TopMetal2", 3092.12, 488.76], ["TopMetal2", 3092.12, 548.76], ["TopMetal2", 3092.12, 608.76],
+  ["TopMetal2", 3092.12, 668.76], ["TopMetal2", 3092.12, 728.76], ["TopMetal2", 3092.12, 788.76], ["TopMetal2", 3092.12, 848.76],
+  ["TopMetal2", 3092.12, 908.76], ["TopMetal2", 3092.12, 968.76], ["TopMetal2", 3092.12, 1028.76], ["TopMetal2", 3092.12, 1088.76],
+]
