@@ -13,6 +13,8 @@ export LEVEL_BUILD := $(PROJECT_ROOT)/build/$(LEVEL)
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
+include tools/flat.mk
 CONFIG = flow/$(LEVEL)/config.mk
 -include $(CONFIG)
 
@@ -23,7 +25,8 @@ STDCELL_FAST_LIB = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TECH_LEF = $(KIT)/lef/sg13g2_tech.lef
 STDCELL_LEF = $(KIT)/lef/sg13g2_stdcell.lef
 
-DESIGN_JSON = designs/$(LEVEL).json
+# The top's design file stands at the root, where sign-off expects it
+DESIGN_JSON = $(if $(filter mda_top,$(LEVEL)),design.json,designs/$(LEVEL).json)
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 RESET_PORT = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["reset"]["port"])' $(DESIGN_JSON))
 FUNC_SDC = constraints/$(LEVEL).func.sdc
@@ -50,6 +53,28 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# The test command of continuous integration (README)
+.PHONY: test test-function test-cases
+.DEFAULT_GOAL := test
+CI_OUT = build/ci
+
+test: check-tools test-cases test-function bench-unit ci-corr
+	$(MAKE) --no-print-directory synth-mda_top
+	signoff run signoff/mda_top.toml --early build/mda_top/synth.v -j $(THREADS) --out $(CI_OUT)/mda_top.early
+	@echo "CI passed"
+
+# The committed cases must be what their generator writes
+test-cases:
+	rm -rf $(CI_OUT)/cases && mkdir -p $(CI_OUT)/cases
+	cp tests/cases/*.txt $(CI_OUT)/cases/
+	python3 tests/cases/gen_cases.py
+	for file in $(CI_OUT)/cases/*.txt; do cmp $$file tests/cases/$$(basename $$file); done
+
+# Bench, coverage and mutants at both levels; the partition is tested where it stands
+test-function:
+	signoff run signoff/mda_corr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/mda_corr.function
+	signoff run signoff/mda_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/mda_top.function
 
 # Level targets
 .PHONY: synth floorplan place equiv early check-floorplan picture timing ci
@@ -112,7 +137,7 @@ $(B)/synth.v: $(B)/synth.hash
 
 # Floorplan: netlist into the flow, scan swap, pins, SRAM, grid
 FLOORPLAN_SOURCES = $(B)/synth.hash $(FUNC_SDC) tools/tools.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
-  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl flow/scan/swap.tcl \
+  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl $(wildcard flow/$(LEVEL)/macros.tcl) flow/scan/swap.tcl \
   flow/hooks/keep_registers.tcl
 $(B)/floorplan.hash: $(B)/synth.hash FORCE
 	$(call stamp,$(FLOORPLAN_SOURCES),Design|Libraries|Floorplan)
@@ -158,7 +183,7 @@ include tools/equiv.mk
 
 # Back end of a hardened level: clock tree, routing, GDS and views
 include tools/backend.mk
-.PHONY: cts grt route gds views views-placed signoff-level
+.PHONY: cts grt route gds views views-placed picture-routed signoff-level
 cts-%:
 	$(MAKE) --no-print-directory LEVEL=$* cts
 grt-%:
@@ -171,6 +196,8 @@ views-%:
 	$(MAKE) --no-print-directory LEVEL=$* views
 views-placed-%:
 	$(MAKE) --no-print-directory LEVEL=$* views-placed
+picture-routed-%:
+	$(MAKE) --no-print-directory LEVEL=$* picture-routed
 signoff-%:
 	$(MAKE) --no-print-directory LEVEL=$* signoff-level
 
@@ -180,6 +207,7 @@ route: $(B)/final.def
 gds: $(B)/final.gds
 views: $(B)/views/$(LEVEL).lef $(foreach corner,slow typ fast,$(B)/views/$(LEVEL)_$(corner).lib)
 views-placed: $(B)/views/placed/$(LEVEL).lef
+picture-routed: runs/$(LEVEL)_routed.png
 
 # Clock tree, the SRAM clocks and timing repair against the tree
 CTS_SOURCES = $(B)/place.hash tools/tools.mk tools/backend.mk $(TIMING_SDC) $(PRE_CTS_TCL) $(POST_CTS_TCL)
@@ -246,4 +274,23 @@ $(B)/views/placed/$(LEVEL).lef: $(B)/place.odb
 
 # Whole sign-off run of the level
 signoff-level: $(B)/final.def $(B)/final.gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+runs/$(LEVEL)_routed.png: $(B)/final.def
+	LAYOUT_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(ADDITIONAL_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=2.0 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/picture.tcl
+
+# Timing of the stages behind the tree
+stage_report = SLOW_LIBS="$(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)" FAST_LIBS="$(STDCELL_FAST_LIB) $(ADDITIONAL_FAST_LIBS)" \
+  LAYOUT_SDC=$(FUNC_SDC) $(run_layout_script) flow/common/report_stage.tcl
+$(B)/cts_timing.rpt: $(B)/cts.odb
+	LAYOUT_DB=$< LAYOUT_PARASITICS=placement $(stage_report) > $@
+	grep -E "worst slack|TNS|SRAM hold" $@
+
+$(B)/grt_timing.rpt: $(B)/grt.odb
+	LAYOUT_DB=$< LAYOUT_PARASITICS=global_route $(stage_report) > $@
+	grep -E "worst slack|TNS|SRAM hold" $@
+
+$(B)/final_timing.rpt: $(B)/final.odb
+	LAYOUT_DB=$< LAYOUT_PARASITICS=$(RESULTS)/6_final.spef $(stage_report) > $@
+	grep -E "worst slack|TNS|SRAM hold" $@

@@ -4,4 +4,8 @@ foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
-save_image -resolution 1.0 $::env(LAYOUT_IMAGE)
+set resolution 1.0
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution $::env(LAYOUT_IMAGE)

@@ -43,5 +43,24 @@ export SCAN_CHAINS = clk:0,1,2,3
 export SCAN_MAX_LENGTH = 600
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too. The SRAM's clock pin joins
+# the tree after it is built, and timing is repaired in the hook once the SDC
+# has been read again against the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_MAX_SKEW = 0.15
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mda_corr/sram_clock_off.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mda_corr/post_cts.tcl
+export TIMING_SDC = $(PROJECT_ROOT)/constraints/mda_corr.func.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells break the kit's rule M1.b, so rows are filled with plain fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
