@@ -80,7 +80,8 @@
   "model": "model/mda_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "mda_corr"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
