@@ -4,7 +4,7 @@ Partition routed to GDS
 These runs took ``mda_corr`` from its placement through the clock tree,
 timing repair, global and detailed routing, fill and the GDS, and wrote its
 views for the top (``make gds-mda_corr views-mda_corr``). The back end
-after placement takes about 40 s on 8 threads, and the GDS merge 11 s.
+after placement takes about 30 s on 8 threads, and the GDS merge 11 s.
 
 .. image:: mda_corr_routed.png
 
@@ -99,42 +99,10 @@ The worst setup path is still the SRAM's read into
 corners is on the SRAM's data inputs. At the fast corner it is the scan
 input into ``u_peak.u_divider.divisor_q[0]``.
 
-Hold at the SRAM's inputs
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Worst hold slack on each group of SRAM inputs at sign-off, in ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Slow
-     - Typical
-     - Fast
-   * - ``A_ADDR`` (9)
-     - +0.444
-     - +0.241
-     - +0.125
-   * - ``A_DIN`` (32)
-     - +0.253
-     - +0.140
-     - +0.077
-   * - ``A_MEN``
-     - +0.461
-     - +0.253
-     - +0.134
-   * - ``A_WEN``
-     - +0.463
-     - +0.255
-     - +0.137
-   * - ``A_REN``
-     - +0.455
-     - +0.247
-     - +0.133
-
-The slow corner's hold requirement at the address is 0.87 ns here, and the
-SRAM's clock reaches its pin 0.40 ns before the launching register's once
-derates are counted.
+The hold slack on every SRAM input at each corner is given with the whole
+sign-off run in ``corr_signoff.rst``. At the slow corner the address needs
+0.87 ns of hold here, and the SRAM's clock reaches its pin 0.40 ns before the
+launching register's once derates are counted.
 
 .. list-table::
    :header-rows: 1
@@ -221,11 +189,20 @@ abstract (``make views-placed-mda_corr``) was written first for the top's
 placement. Its outline, pins and blockages equal the routed one's, and only
 its antenna areas are missing.
 
+Checks seen to fail
+-------------------
+
+The hook after the tree stops on a design whose SRAM clock pin is still on
+the clock net. Run on the placed database, which has not been through the
+hook before the tree, it stopped as it must::
+
+    Error: u_surface_ram.u_macro/A_CLK is already on clk
+
 What was not run
 ----------------
 
 The final timing of the flow reads one nominal extraction at both corners.
 Sign-off's own figures above come from its max and min RC. No ECO stage was
 needed, since the routed layout meets setup and hold at every corner. The
-function group was not run, because the partition has no testbench in its
-design file yet. The views were not checked against a run of the top.
+function group and the decks are covered by the whole run in
+``corr_signoff.rst``. The views were not checked against a run of the top.

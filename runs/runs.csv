@@ -17,3 +17,5 @@ top_place_adjust,2026-12-21,uncommitted,mda_top,global route,,,,593,,,,shared gl
 top_place_stitch,2026-12-21,uncommitted,mda_top,global route,,,,6,,,,chains stitched before global placement (runs/top_placed.rst)
 top_place_density,2026-12-21,uncommitted,mda_top,global route,,,,2,,,,placement density 0.60 (runs/top_placed.rst)
 top_place_1,2026-12-21,uncommitted,mda_top,global route,0.875,0.000,-0.236,0,,389016,36.1,ideal clocks; hold into bank data pins open until the tree; early sign-off PARTIAL (runs/top_placed.rst)
+corr_signoff_1,2026-12-21,uncommitted,mda_corr,sign-off (whole),1.405,0.000,0.070,0,0,251175,49.6,SIGNOFF FAIL: structure (pt_cfg[15:11] unread) and record (no runs/signoff.csv row) (runs/corr_signoff.rst)
+corr_signoff_2,2026-12-21,uncommitted,mda_corr,sign-off (whole),1.405,0.000,0.070,0,0,251175,49.6,SIGNOFF PASS with 28 checks; reserved pt_cfg bits allowed; figures recorded (runs/corr_signoff.rst)

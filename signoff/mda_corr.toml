@@ -46,3 +46,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow, and the RTL ties the scan outputs low"
+
+# Bits 15:11 of the settings word are reserved and always 0 at the port
+[[allow]]
+what = "unread_input"
+names = ["pt_cfg[11]", "pt_cfg[12]", "pt_cfg[13]", "pt_cfg[14]", "pt_cfg[15]"]
+reason = "pt_cfg bits 15:11 are reserved and 0, as the interface states, so the partition never reads them"
