@@ -276,10 +276,12 @@ lanes do not, and the longest pass would rise from 1,066 to 1,078 of its
 (48 accesses) and six-word window fill break the 1,080-cycle pass bound. The
 counts and the outline derived from them are in ``runs/corr_outline.rst``.
 
-The partition's outline is 611.52 x 1,020.6 um (core 592.32 x 1,005.48 um).
+The partition's outline is 588.0 x 1,020.6 um (core 568.8 x 1,005.48 um).
 It follows from 52% utilization of the core less the surface SRAM and its
-halo, with the standard cells grown by scan (2,001 flops at 14.51 um2 more
-each) and by 15% for the clock tree and repairs.
+halo after routing. The first routed partition showed that the clock tree and
+repairs add about 3% to the placed cell area, not the 15% first assumed, so
+the width was taken from its routed cell area (``runs/corr_outline_52.rst``).
+The top's outline is derived in ``runs/top_floorplan.rst``.
 
 Floorplan
 ---------

@@ -23,8 +23,8 @@ export CORNERS = slow fast
 export KEEP_REGISTERS = *peak_end_q* *curv_sign_q* *pk_mark_q*
 
 # Floorplan
-export DIE_AREA = 0 0 611.52 1020.6
-export CORE_AREA = 9.6 7.56 601.92 1013.04
+export DIE_AREA = 0 0 588.0 1020.6
+export CORE_AREA = 9.6 7.56 578.4 1013.04
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
