@@ -109,7 +109,8 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - SRAM figures were read at the smallest clock slew.
      - minor
      - Figures restated at the tree's slew, hold cells sized from them.
-     - sign-off hold at both corners on every SRAM input
+     - sign-off hold at every corner on every SRAM input
+       (``runs/corr_signoff.rst`` for the surface SRAM)
    * - DR14
      - 68 um pin channels carried two 379-pin edges, read registers and hold
        cells.
