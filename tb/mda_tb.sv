@@ -23,6 +23,7 @@ module mda_tb;
   localparam int COMB = 2;
   localparam int COMB_TAIL = 3;
   localparam int BLOB = 4;
+  localparam int STEP = 5;
 
   localparam int ARM_LATE = 1;
   localparam int GAPS = 2;
@@ -209,6 +210,10 @@ module mda_tb;
             end
             COMB: begin
               i_value = (azimuth % 2 == 0) ? parameter_value : 0;
+              q_value = i_value;
+            end
+            STEP: begin
+              i_value = (azimuth < (parameter_value >>> 16)) ? (parameter_value & 32'hFFFF) : 0;
               q_value = i_value;
             end
             default: begin

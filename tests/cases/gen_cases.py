@@ -26,6 +26,7 @@ CONSTANT = 1
 COMB = 2
 COMB_TAIL = 3
 BLOB = 4
+STEP = 5
 
 # Patch options
 ARM_LATE = 1
@@ -88,6 +89,8 @@ def look_line(kind, parameter, seed, look, line):
             i_value = q_value = parameter
         elif kind == COMB:
             i_value = q_value = parameter if azimuth % 2 == 0 else 0
+        elif kind == STEP:
+            i_value = q_value = parameter & 0xFFFF if azimuth < parameter >> 16 else 0
         else:
             i_value = q_value = parameter if azimuth % 2 == 0 or azimuth >= 500 else 0
         in_phase.append(i_value)
@@ -352,6 +355,21 @@ def four_five_eight():
                             scene_looks([value - number * 0.3 for value in shifts]), seed=500 + number)
         case.patch(index, GAPS if number == 2 else 0)
     finish(case)
+
+    # After a reset, a frame that grows from four to eight looks. Line 0 of looks 4 to 7 takes
+    # the derived shift that the reset cleared, while the last line before the reset was look 7's.
+    assert case.model.line_shift[7] != 0, "look 7 has no derived shift before the reset"
+    case.reset()
+    start(case, 4, matrix=pseudo_inverse(8))
+    opening = case.define(mm.make_setting(4, block=1, first=True, shift=19), scene_looks([2.2, -1.3, 4.6]),
+                          seed=510)
+    closing = case.define(mm.make_setting(8, block=1, last=True), scene_looks([2.5, -1.0, 4.9, -5.2, 3.7, 1.1, -2.4]),
+                          seed=511)
+    case.patch(opening)
+    case.write(mm.SET_B, mm.make_setting(8, first=True))
+    assert case.model.line_shift[4:] == [0] * 4
+    case.patch(closing)
+    finish(case)
     return case
 
 
@@ -398,6 +416,24 @@ def full_scale():
     peak = row.index(max(row))
     curvature = row[peak - 1] - 2 * row[peak] + row[peak + 1]
     assert curvature < -(1 << 32), "curvature fits in 33 bits"
+
+    # Plateaus whose first maximum sits in lane 12 of partition 0 and lane 13 of partition 3
+    case.load_pinv(pseudo_inverse(5))
+    count = 9
+    full = (CONSTANT, 32767)
+    looks = [full, (STEP, (508 << 16) | 32767), full, full, (STEP, (509 << 16) | 32767)]
+    first = case.define(mm.make_setting(5, block=6, first=True, shift=23), looks, seed=8)
+    middle = case.define(mm.make_setting(5, block=6), looks, seed=8)
+    last = case.define(mm.make_setting(5, block=6, last=True), looks, seed=8)
+    for number in range(count):
+        case.patch(first if number == 0 else last if number == count - 1 else middle)
+    finish(case)
+    row = case.model.surfaces[0].values[6]
+    assert row.index(max(row)) == 28, "pair 0 peak is not at lag 28"
+    assert row[28] - row[28] // count < (1 << 29) <= row[28], "lag 28 does not cross 2^29 in the last patch"
+    row = case.model.surfaces[3].values[6]
+    assert row.index(max(row)) == 29, "pair 3 peak is not at lag 29"
+    assert row[29] // count < (1 << 26) <= row[29], "lag 29 does not reach bit 26"
     return case
 
 
@@ -623,6 +659,19 @@ def backpressure():
     case.sync()
     case.emit("RM", "3")
     case.patch(indices[6])
+    case.sync()
+
+    # Three rows of one frame behind a stalled result. The third row's scan ends while the
+    # second row's word still waits for the peak output register.
+    case.emit("RM", "0")
+    single = case.define(mm.make_setting(4, block=5, first=True, last=True, shift=20), scene_looks([2.7, -5.1, 0.6]),
+                         seed=920)
+    case.patch(single)
+    for number in range(3):
+        setting = mm.make_setting(4, block=number, first=number == 0, last=number == 2, shift=20)
+        case.patch(case.define(setting, scene_looks([-3.3 + 2.1 * number, 1.8, 4.4 - number]), seed=921 + number))
+    case.emit("WT", "%x" % 30000)
+    case.emit("RM", "1")
     case.sync()
 
     # header first after a core reset
