@@ -77,25 +77,29 @@ test-function:
 	signoff run signoff/mda_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/mda_top.function
 
 # Level targets
+# A target that names its level runs make again for that level alone,
+# without the settings that the default level's config.mk exported.
+CONFIG_EXPORTS := $(shell sed -n 's/^export \([A-Za-z_0-9]*\).*/\1/p' $(CONFIG))
+level_make = env $(addprefix -u ,$(CONFIG_EXPORTS)) $(MAKE) --no-print-directory LEVEL=$(1)
 .PHONY: synth floorplan place equiv early check-floorplan picture timing ci
 synth-%:
-	$(MAKE) --no-print-directory LEVEL=$* synth
+	+$(call level_make,$*) synth
 floorplan-%:
-	$(MAKE) --no-print-directory LEVEL=$* floorplan
+	+$(call level_make,$*) floorplan
 place-%:
-	$(MAKE) --no-print-directory LEVEL=$* place
+	+$(call level_make,$*) place
 equiv-%:
-	$(MAKE) --no-print-directory LEVEL=$* equiv
+	+$(call level_make,$*) equiv
 early-%:
-	$(MAKE) --no-print-directory LEVEL=$* early
+	+$(call level_make,$*) early
 check-floorplan-%:
-	$(MAKE) --no-print-directory LEVEL=$* check-floorplan
+	+$(call level_make,$*) check-floorplan
 picture-%:
-	$(MAKE) --no-print-directory LEVEL=$* picture
+	+$(call level_make,$*) picture
 timing-%:
-	$(MAKE) --no-print-directory LEVEL=$* timing
+	+$(call level_make,$*) timing
 ci-%:
-	$(MAKE) --no-print-directory LEVEL=$* ci
+	+$(call level_make,$*) ci
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.def
@@ -138,7 +142,7 @@ $(B)/synth.v: $(B)/synth.hash
 # Floorplan: netlist into the flow, scan swap, pins, SRAM, grid
 FLOORPLAN_SOURCES = $(B)/synth.hash $(FUNC_SDC) tools/tools.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
   flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl $(wildcard flow/$(LEVEL)/macros.tcl) flow/scan/swap.tcl \
-  flow/hooks/keep_registers.tcl
+  flow/hooks/keep_registers.tcl $(MACRO_LAYOUT_VIEWS)
 $(B)/floorplan.hash: $(B)/synth.hash FORCE
 	$(call stamp,$(FLOORPLAN_SOURCES),Design|Libraries|Floorplan)
 
@@ -185,21 +189,21 @@ include tools/equiv.mk
 include tools/backend.mk
 .PHONY: cts grt route gds views views-placed picture-routed signoff-level
 cts-%:
-	$(MAKE) --no-print-directory LEVEL=$* cts
+	+$(call level_make,$*) cts
 grt-%:
-	$(MAKE) --no-print-directory LEVEL=$* grt
+	+$(call level_make,$*) grt
 route-%:
-	$(MAKE) --no-print-directory LEVEL=$* route
+	+$(call level_make,$*) route
 gds-%:
-	$(MAKE) --no-print-directory LEVEL=$* gds
+	+$(call level_make,$*) gds
 views-%:
-	$(MAKE) --no-print-directory LEVEL=$* views
+	+$(call level_make,$*) views
 views-placed-%:
-	$(MAKE) --no-print-directory LEVEL=$* views-placed
+	+$(call level_make,$*) views-placed
 picture-routed-%:
-	$(MAKE) --no-print-directory LEVEL=$* picture-routed
+	+$(call level_make,$*) picture-routed
 signoff-%:
-	$(MAKE) --no-print-directory LEVEL=$* signoff-level
+	+$(call level_make,$*) signoff-level
 
 cts: $(B)/cts.odb
 grt: $(B)/grt.odb
@@ -210,7 +214,8 @@ views-placed: $(B)/views/placed/$(LEVEL).lef
 picture-routed: runs/$(LEVEL)_routed.png
 
 # Clock tree, the SRAM clocks and timing repair against the tree
-CTS_SOURCES = $(B)/place.hash tools/tools.mk tools/backend.mk $(TIMING_SDC) $(PRE_CTS_TCL) $(POST_CTS_TCL)
+CTS_SOURCES = $(B)/place.hash tools/tools.mk tools/backend.mk $(TIMING_SDC) $(PRE_CTS_TCL) $(POST_CTS_TCL) \
+  $(MACRO_TIMING_VIEWS)
 $(B)/cts.hash: $(B)/place.hash FORCE
 	$(call stamp,$(CTS_SOURCES),Clock tree)
 
@@ -226,7 +231,7 @@ $(B)/grt.hash: $(B)/cts.hash FORCE
 	$(call stamp,$(GRT_SOURCES),Routing)
 
 $(B)/grt.odb: $(B)/grt.hash $(B)/cts.odb
-	rm -f $(RESULTS)/5_* $(LOGS)/5_*
+	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(FLOW_DIR)/reports/ihp-sg13g2/$(LEVEL)/base/congestion*.rpt
 	$(stock_flow) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
@@ -250,8 +255,9 @@ $(B)/final.def: $(B)/final.odb
 	cp $(RESULTS)/6_final.v $(B)/final.v
 
 # GDS, streamed by the flow from its own DEF so that the LEF paths hold
-$(B)/final.gds: $(B)/final.def
+$(B)/final.gds: $(B)/final.def $(MACRO_LAYOUT_GDS)
 	$(stock_flow) do-gds
+	$(if $(GDS_CHECK),$(GDS_CHECK) --def $(B)/final.def --gds $(RESULTS)/6_final.gds)
 	cp $(RESULTS)/6_final.gds $@
 
 # Views for the level above, each written in a session of its own
@@ -276,9 +282,25 @@ $(B)/views/placed/$(LEVEL).lef: $(B)/place.odb
 signoff-level: $(B)/final.def $(B)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
+# Congestion of the global route, by gcell and by region of the floorplan
+.PHONY: congestion
+congestion-%:
+	+$(call level_make,$*) congestion
+congestion: runs/$(LEVEL)_routed_congestion.png
+# The router writes its list of overflowing gcells after its last pass only
+# where some are left
+GRT_CONGESTION = $(FLOW_DIR)/reports/ihp-sg13g2/$(LEVEL)/base/congestion_post_recover_power.rpt
+runs/$(LEVEL)_routed_congestion.png: $(B)/grt.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$(B)/grt.def $(run_layout_script) flow/common/write_views.tcl
+	python3 $(CONGESTION_MAP) --def $(B)/grt.def --guide $(RESULTS)/route.guide \
+	  $(addprefix --lef ,$(ADDITIONAL_LEFS)) --table $(B)/congestion_regions.txt --out $@ \
+	  $$(test -f $(GRT_CONGESTION) && echo --report $(GRT_CONGESTION))
+
+ROUTED_PICTURE_ENV ?= LAYOUT_RESOLUTION=2.0
+ROUTED_PICTURE_TCL ?= flow/common/picture.tcl
 runs/$(LEVEL)_routed.png: $(B)/final.def
-	LAYOUT_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(ADDITIONAL_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=2.0 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/picture.tcl
+	LAYOUT_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(ADDITIONAL_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(ROUTED_PICTURE_ENV) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(ROUTED_PICTURE_TCL)
 
 # Timing of the stages behind the tree
 stage_report = SLOW_LIBS="$(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)" FAST_LIBS="$(STDCELL_FAST_LIB) $(ADDITIONAL_FAST_LIBS)" \
@@ -294,3 +316,8 @@ $(B)/grt_timing.rpt: $(B)/grt.odb
 $(B)/final_timing.rpt: $(B)/final.odb
 	LAYOUT_DB=$< LAYOUT_PARASITICS=$(RESULTS)/6_final.spef $(stage_report) > $@
 	grep -E "worst slack|TNS|SRAM hold" $@
+
+# The README's small layout picture, scaled from the top's latest picture
+README_PICTURE_SOURCE ?= runs/mda_top_placement.png
+runs/readme_layout.png: $(README_PICTURE_SOURCE)
+	convert $< -resize 480x -colors 64 $@

@@ -54,3 +54,15 @@ set_input_delay {*}$rp_outside -max $budget $rp_inputs
 set_input_delay {*}$rp_outside -min 0.0 $rp_inputs
 set_output_delay {*}$rp_outside -max $budget $rp_outputs
 set_output_delay {*}$rp_outside -min 0.0 $rp_outputs
+
+# Register port crossing
+# The tester runs both clocks in shift, and no chain crosses between them,
+# since chain 8 alone shifts on rp_clk. What crosses is the functional level
+# handshake into its two-stage synchronizers and the data held beside it, so
+# these paths keep the bound that they have in functional mode.
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
+# Hold between the two trees is meaningless for the same synchronized levels
+# and held data, as in functional mode.
+set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]

@@ -19,3 +19,25 @@ top_place_density,2026-12-21,uncommitted,mda_top,global route,,,,2,,,,placement 
 top_place_1,2026-12-21,uncommitted,mda_top,global route,0.875,0.000,-0.236,0,,389016,36.1,ideal clocks; hold into bank data pins open until the tree; early sign-off PARTIAL (runs/top_placed.rst)
 corr_signoff_1,2026-12-21,uncommitted,mda_corr,sign-off (whole),1.405,0.000,0.070,0,0,251175,49.6,SIGNOFF FAIL: structure (pt_cfg[15:11] unread) and record (no runs/signoff.csv row) (runs/corr_signoff.rst)
 corr_signoff_2,2026-12-21,uncommitted,mda_corr,sign-off (whole),1.405,0.000,0.070,0,0,251175,49.6,SIGNOFF PASS with 28 checks; reserved pt_cfg bits allowed; figures recorded (runs/corr_signoff.rst)
+corr_place_3,2026-12-21,uncommitted,mda_corr,detailed placement,0.988,0.000,-0.198,,,243396,50.4,outline 588.0 x 1020.6 um from the routed cell area at 52% (runs/corr_outline_52.rst)
+corr_route_3,2026-12-21,uncommitted,mda_corr,routed and streamed,1.392,0.000,0.080,0,0,249874,51.8,sign-off timing passes; 138 hold buffers; SRAM clock 0.49 ns ahead; views written (runs/corr_outline_52.rst)
+top_cts_1,2026-12-21,uncommitted,mda_top,global route,0.750,0.000,0.092,5,,,,first tree: bank port clocks 0.28 to 0.57 ns ahead of their registers; partition 3's diodes legalized up to 834 um away; overflow in the west channel (runs/top_routed.rst)
+top_grt_diodes,2026-12-21,uncommitted,mda_top,global route,,,,4,,,,diodes legalized alone beside their pins and locked; 4 tracks over at the mouth of pin channel 1 (runs/top_routed.rst)
+top_grt_mouths,2026-12-21,uncommitted,mda_top,global route,,,,1,,,,soft blockages on the pin channels' mouths into the west channel; 1 track over at the mouth of the south strip (runs/top_routed.rst)
+top_grt_corner,2026-12-21,uncommitted,mda_top,global route,,,,5,,,,soft blockage on the south strip's mouth too; 5 tracks over in the west channel beside partition 0's pins (runs/top_routed.rst)
+top_route_1,2026-12-21,uncommitted,mda_top,routed and streamed,1.046,0.000,0.079,0,44,,,west channel 73 um; 44 router violations at the notch pins (runs/top_routed.rst)
+top_route_2,2026-12-21,uncommitted,mda_top,routed and streamed,0.953,0.000,0.064,6,0,,,notch pins one spacing inside the edge; sign-off timing FAIL: 5 scan inputs without port buffer and the shift crossing timed for hold (runs/top_routed.rst)
+top_route_3,2026-12-21,uncommitted,mda_top,routed and streamed,0.930,0.000,0.017,2,0,408026,37.9,port buffers and shift crossing bound; sign-off timing and layout PASS; IR drop 0.19%; merged GDS checked (runs/top_routed.rst)
+top_mutants_2,2026-12-21,uncommitted,mda_top,mutants,,,,,,,,27 of 30 and 17 of 20 caught; survivors 10 91 111 caught by new cases; 5 18 28 94 102 110 shown unobservable or power and timing only (runs/mutants.rst)
+corr_mutants_2,2026-12-21,uncommitted,mda_corr,mutants,,,,,,,,27 of 30 and 20 of 20 caught through the top bench; survivors 28 98 caught by new cases; 3 5 12 shown unobservable (runs/mutants.rst)
+top_place_w2848_regs,2026-12-21,2659a4d (branch floorplan-52),mda_top,detailed placement,-5.032,-322.288,-0.101,,,408797,52.8,W from 52%; regions held only registers so the detector logic went into the pin channels (runs/top_floorplan_52.rst)
+top_place_w2848,2026-12-21,2659a4d (branch floorplan-52),mda_top,global route,-1.731,-6.900,-0.162,20183,,401842,51.9,regions with their logic; register file and scheduler spread west; 8418 in the west channel (runs/top_floorplan_52.rst)
+top_place_w2918,2026-12-21,2659a4d (branch floorplan-52),mda_top,global route,-0.575,-0.575,-0.173,7969,,396367,44.6,W from the logic east of the column at 0.80; register file in the fit region; 2660 under the column (runs/top_floorplan_52.rst)
+top_place_w2918_ports,2026-12-21,2659a4d (branch floorplan-52),mda_top,global route,0.239,0.000,-0.185,4863,,394819,44.5,port area for partitions 2 and 3; 1933 under the column and 1303 in the west channel; 52% missed (runs/top_floorplan_52.rst)
+top_place_w2924_band,2026-12-21,2659a4d (branch floorplan-52),mda_top,global route,-1.553,-8.300,-0.154,9552,,397045,44.2,read band for partitions 2 and 3 and fit against the column; the fit's own repair buffers pushed into pin channel 3-4 (3305 there) (runs/top_floorplan_52.rst)
+top_place_w2933_regions,2026-12-21,2659a4d (branch floorplan-52),mda_top,global route,0.132,0.000,-0.174,589,,397929,43.6,repair cells join their loads' region; peak ports and reset synchronizer in the fit region; pair scheduler left in the west channel (314 there) (runs/top_floorplan_52.rst)
+top_place_w3046_committed,2026-12-21,2659a4d (branch floorplan-52),mda_top,global route,0.688,0.000,-0.221,0,,387431,35.3,committed arrangement without regions at the 588.0 um partition; strip 150.51 um; for comparison (runs/top_floorplan_52.rst)
+top_signoff_timing_1,2026-12-21,uncommitted,mda_top,sign-off timing,0.957,0.000,-1.565,,,,,FAIL slack and electrical: scan_in[4:8] without port buffer (hold -0.017 fast); shift SDC timed the rp_clk/clk crossing for hold (runs/top_routed.rst)
+top_signoff_timing_2,2026-12-21,uncommitted,mda_top,sign-off timing,0.930,0.000,0.017,,,,,PARTIAL with 8 groups passed (runs/top_signoff.rst)
+top_signoff_layout_1,2026-12-21,uncommitted,mda_top,sign-off layout,,,,,0,408030,,PARTIAL with 7 groups passed; IR drop 0.19% (2.23 mV); 76.1 mW (runs/top_signoff.rst)
+top_signoff_1,2026-12-21,uncommitted,mda_top,whole sign-off,0.930,0.000,0.017,2,0,408030,37.9,FAIL on gatesim (final netlist from seed1; frame 0), structure (14 unread inputs, now allowed) and record; drc lvs levels rtl mutants pass (runs/top_signoff.rst)

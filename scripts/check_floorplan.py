@@ -70,7 +70,13 @@ for path in lef_files:
 # The design
 text = open(args.def_path).read()
 dbu = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-die = [int(v) / dbu for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+# The outline: two corners of a rectangle, or every corner of a polygon
+outline = [(int(x) / dbu, int(y) / dbu) for x, y in
+           re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+if len(outline) == 2:
+    (x0, y0), (x1, y1) = outline
+    outline = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+die = [min(x for x, _ in outline), min(y for _, y in outline), max(x for x, _ in outline), max(y for _, y in outline)]
 
 
 def section(name):
@@ -185,6 +191,9 @@ halos = []
 for name, component in macros.items():
     x0, y0, x1, y1 = box_of(component)
     wide, narrow = targets["halo"]["pin_edge_um"], targets["halo"]["other_um"]
+    if not any(fnmatch.fnmatchcase(component["master"], pattern)
+               for pattern in targets["halo"].get("pin_edge_masters", ["*"])):
+        wide = narrow
     edge = pin_edge(component)
     halo = (x0 - (wide if edge == "W" else narrow), y0 - (wide if edge == "S" else narrow),
             x1 + (wide if edge == "E" else narrow), y1 + (wide if edge == "N" else narrow))
@@ -227,9 +236,26 @@ for name, component in macros.items():
 
 
 # Pin sides and the pin group
+# Each port belongs to the nearest edge of the outline. Edges on the
+# outline's bounding box are named by compass, and the others, those of a
+# notch, are "notch".
+def side_of(x, y):
+    best, name = None, None
+    for (x0, y0), (x1, y1) in zip(outline, outline[1:] + outline[:1]):
+        px = min(max(x, min(x0, x1)), max(x0, x1))
+        py = min(max(y, min(y0, y1)), max(y0, y1))
+        distance = abs(x - px) + abs(y - py)
+        if best is None or distance < best:
+            if x0 == x1:
+                edge = "west" if x0 == die[0] else "east" if x0 == die[2] else "notch"
+            else:
+                edge = "south" if y0 == die[1] else "north" if y0 == die[3] else "notch"
+            best, name = distance, edge
+    return name
+
+
 width, height = die[2] - die[0], die[3] - die[1]
-reach = targets["pin_group"]["reach"]
-vertical, horizontal = targets["pin_group"]["corner"].split("-")
+group = targets.get("pin_group")
 wrong = []
 for name, port in sorted(ports.items()):
     if port["use"] != "SIGNAL":
@@ -239,17 +265,20 @@ for name, port in sorted(ports.items()):
         continue
     distances = {"west": port["x"] - die[0], "east": die[2] - port["x"],
                  "south": port["y"] - die[1], "north": die[3] - port["y"]}
-    side = min(distances, key=distances.get)
+    side = side_of(port["x"], port["y"])
     wanted = next(rule["side"] for rule in targets["pins"]
                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in rule["ports"]))
     if side != wanted:
         wrong.append(f"{name} on the {side} edge, not the {wanted}")
-    elif side in ("east", "west") and distances[vertical] > reach * height:
-        wrong.append(f"{name} too far from the {vertical} end of the {side} edge")
-    elif side in ("north", "south") and distances[horizontal] > reach * width:
-        wrong.append(f"{name} too far from the {horizontal} end of the {side} edge")
+    elif group is None:
+        continue
+    elif side in ("east", "west") and distances[group["corner"].split("-")[0]] > group["reach"] * height:
+        wrong.append(f"{name} too far from the {group['corner'].split('-')[0]} end of the {side} edge")
+    elif side in ("north", "south") and distances[group["corner"].split("-")[1]] > group["reach"] * width:
+        wrong.append(f"{name} too far from the {group['corner'].split('-')[1]} end of the {side} edge")
 signal_ports = [name for name, port in ports.items() if port["use"] == "SIGNAL"]
-report("pins", not wrong, f"{len(signal_ports)} pins in the {targets['pin_group']['corner']} group" if not wrong
+placed_where = f"in the {group['corner']} group" if group else "on their sides"
+report("pins", not wrong, f"{len(signal_ports)} pins {placed_where}" if not wrong
        else f"{len(wrong)} misplaced, such as {wrong[0]}")
 
 

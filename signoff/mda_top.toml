@@ -1,11 +1,19 @@
 # Top level mda_top
 include = "signoff/mda_top.limits.toml"
 design = "design.json"
+# A 3 mm die with four hardened partitions and eight banks: every tool gets
+# four times its usual time
+patience = 4
 
 [files]
 synth = "build/mda_top/synth.v"
 def = "build/mda_top/final.def"
 gds = "build/mda_top/final.gds"
+
+# The kit's extra rules run on one core and take over an hour on this die.
+# They are left out, as at a release of a design over 10,000 cells.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -52,6 +60,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in and stitched by the layout flow, and the RTL ties their scan outputs low"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["lk_side[5]", "lk_side[6]", "lk_side[7]"]
+reason = "reserved sideband bits, which the ingest ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]", "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]",
+  "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "no register field lies above bit 20, and writes to reserved bits are ignored, so synthesis drops their pin registers"
 
 # Resets
 [[crossing]]

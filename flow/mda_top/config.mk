@@ -14,12 +14,17 @@ export TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/mda_top
 SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BANK_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 CORR_VIEWS ?= $(PROJECT_ROOT)/build/mda_corr/views
+CORR_GDS ?= $(PROJECT_ROOT)/build/mda_corr/final.gds
 export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(BANK_SRAM).lef $(CORR_VIEWS)/mda_corr.lef
-export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(BANK_SRAM).gds $(CORR_VIEWS)/mda_corr.gds
+export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(BANK_SRAM).gds $(CORR_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib $(CORR_VIEWS)/mda_corr_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib $(CORR_VIEWS)/mda_corr_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib $(CORR_VIEWS)/mda_corr_typ.lib
 export CORNERS = slow fast
+# A new outline or new timing views of the partition restart the top from
+# its floorplan, or from its tree.
+MACRO_LAYOUT_VIEWS = $(CORR_VIEWS)/mda_corr.lef
+MACRO_TIMING_VIEWS = $(foreach corner,slow typ fast,$(CORR_VIEWS)/mda_corr_$(corner).lib)
 
 # Synthesis
 # The partitions are black boxes, timed through their views in the flow.
@@ -63,8 +68,33 @@ export SCAN_SYNC_FIRST = *.stage1$$* *_sync.meta$$*
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 
 # Clock tree
+# The kit's fanout limit of 8 binds the tree too. The banks' clock pins join
+# the tree after it is built, and timing is repaired in the hook once the SDC
+# has been read again against the tree. The partitions' views carry their
+# own insertion delay, which the tree builder balances against.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_MAX_SKEW = 0.15
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/sram_clock_off.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TIMING_SDC = $(PROJECT_ROOT)/constraints/mda_top.func.sdc
 # Hold into the banks' inputs needs margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells break the kit's rule M1.b, so rows are filled with plain fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The merged GDS must hold each partition's own layout, where the DEF puts it
+MACRO_LAYOUT_GDS = $(CORR_GDS)
+GDS_CHECK = python3 $(TOP_FLOW_DIR)/check_gds.py --block mda_corr=$(CORR_GDS)
+# A picture of the routed top under 200 KB: the signal layers at 640 pixels
+ROUTED_PICTURE_ENV = LAYOUT_WIDTH=640 LAYOUT_LAYERS="Metal2 Metal3 Metal4 Metal5"
+ROUTED_PICTURE_TCL = $(TOP_FLOW_DIR)/picture.tcl
+CONGESTION_MAP = $(TOP_FLOW_DIR)/congestion_map.py --adjust Metal2=0.3 --adjust Metal3=0.3 \
+  --adjust Metal4=0.15 --adjust Metal5=0.15

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of the global route's demand against capacity, from its guides."""
+"""Picture of the global route's demand against capacity, from its guides,
+and a table of overflow and demand in each of the top's channels."""
 import argparse
 import re
 import struct
@@ -14,6 +15,8 @@ parser.add_argument("--adjust", action="append", default=[], metavar="LAYER=SHAR
 parser.add_argument("--gcell", type=float, default=7.2)
 parser.add_argument("--scale", type=int, default=2, help="pixels per gcell")
 parser.add_argument("--out", required=True)
+parser.add_argument("--report", help="the router's congestion report, for overflow by region")
+parser.add_argument("--table", help="file for the table of regions")
 args = parser.parse_args()
 
 # Tracks per um on each routing layer, from the project's track pitches
@@ -36,6 +39,7 @@ for path in args.lef:
     for match in re.finditer(r"^MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(path).read(), re.M | re.S):
         sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
 macros = []
+boxes = {}
 for name, master, x, y, orient in re.findall(
         r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.M):
     if master in sizes:
@@ -43,6 +47,7 @@ for name, master, x, y, orient in re.findall(
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
         macros.append((int(x) / dbu, int(y) / dbu, int(x) / dbu + w, int(y) / dbu + h, master.startswith("RM_")))
+        boxes[name] = macros[-1][:4]
 
 
 def inside_die(x, y):
@@ -89,6 +94,7 @@ bounds = [0.2, 0.4, 0.6, 0.8, 0.9, 1.0]
 palette += [(40, 60, 200), (40, 140, 220), (40, 190, 120), (150, 210, 40), (240, 220, 40), (250, 150, 30),
             (230, 40, 30)]
 image = []
+share_of = {}
 for row in reversed(range(rows)):
     line = []
     for column in range(columns):
@@ -108,12 +114,54 @@ for row in reversed(range(rows)):
                 if capacity:
                     shares.append(used / capacity)
             share = max(shares) if shares else 0.0
+            share_of[(column, row)] = share
             index = 3 + sum(share > bound for bound in bounds)
             if kind == "bank" and share <= bounds[0]:
                 index = 2
         line.extend([index] * args.scale)
     for _ in range(args.scale):
         image.append(bytes([0]) + bytes(line))
+
+
+# Regions of the floorplan, found from the macros: partitions by instance
+# name, banks by master
+def regions():
+    parts = [boxes[name] for name in ("u_corr0", "u_corr1", "u_corr2", "u_corr3")]
+    banks = sorted((box[:4] for box in macros if box[4]), key=lambda box: box[1])
+    column_xl = min(box[0] for box in banks)
+    column_xh = max(box[2] for box in banks)
+    found = [("west channel", (max(parts[0][2], parts[1][2]), parts[1][1], column_xl, parts[0][3]))]
+    channel = 0
+    for lower, upper in zip(banks, banks[1:]):
+        if upper[1] - lower[3] > 50.0:
+            channel += 1
+            found.append((f"pin channel {channel}", (column_xl, lower[3], column_xh, upper[1])))
+    west, east = sorted((parts[2], parts[3]))
+    found.append(("south strip", (west[0], 0.0, width, west[1])))
+    found.append(("stream channel", (west[2], west[1], east[0], west[3])))
+    found.append(("east channel", (column_xh, 0.0, west[0], height / 2)))
+    found.append(("detector strip", (column_xh, height / 2, width / 2, height)))
+    return found
+
+
+if args.table:
+    overflow = []
+    if args.report:
+        report = open(args.report).read()
+        for used, x0, y0, x1, y1 in re.findall(
+                r"congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report):
+            overflow.append((int(used), (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2))
+    lines = ["region                 overflow  mean demand"]
+    for name, (x0, y0, x1, y1) in regions():
+        cells = [(column, row) for column in range(int(x0 / args.gcell), int(x1 / args.gcell) + 1)
+                 for row in range(int(y0 / args.gcell), int(y1 / args.gcell) + 1)
+                 if x0 <= (column + 0.5) * args.gcell < x1 and y0 <= (row + 0.5) * args.gcell < y1]
+        shares = [share_of[cell] for cell in cells if cell in share_of]
+        tracks = sum(used for used, x, y in overflow if x0 <= x < x1 and y0 <= y < y1)
+        mean = sum(shares) / len(shares) if shares else 0.0
+        lines.append(f"{name:<22} {tracks:>8}  {mean:>11.0%}")
+    open(args.table, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
 
 
 def chunk(kind, data):

@@ -58,7 +58,10 @@ set inner_y [expr {$notch_y - $margin_y}]
 set halo 5.0
 set pin_halo 20.0
 set pin_channel 90.0
-set west_channel 66.0
+# The west channel has one gcell more than its wire count asks for, since
+# the tree, the hold cells and the diodes at partitions 0 and 1 took its
+# spare upright tracks (runs/top_routed.rst).
+set west_channel 73.0
 set part_channel 30.0
 set south_strip 52.0
 set stream_channel 45.0
@@ -108,12 +111,14 @@ set column_x [expr {$west_x + $part_width + $west_channel}]
 set pairs {{3 4} {2 5} {6 1} {7 0}}
 set column_height [expr {4 * (2 * $bank_height + $pin_channel) + 6 * $halo}]
 set y [expr {$core_yh - $halo - $column_height}]
+set pin_channels {}
 foreach pair $pairs {
   lassign $pair lower upper
   set inst [dict get $banks $lower]
   $inst setOrient MX
   $inst setLocation [dbu $column_x] [dbu $y]
   $inst setPlacementStatus FIRM
+  lappend pin_channels [list [expr {$y + $bank_height}] [expr {$y + $bank_height + $pin_channel}]]
   set y [expr {$y + $bank_height + $pin_channel}]
   set inst [dict get $banks $upper]
   $inst setOrient R0
@@ -163,6 +168,24 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_height 8.0
 odb::dbBlockage_create $block [dbu $x2] [$core yMin] [$core xMax] [dbu $low_y]
 odb::dbBlockage_create $block [dbu [expr {$x2 + $part_width + $halo}]] [dbu $low_y] \
   [dbu [expr {$x3 - $halo}]] [dbu [expr {$low_y + $part_height}]]
+
+# Mouths of the pin channels
+# The placer packed the read queues where the pin channels open into the west
+# channel, and with the tree and the hold cells the global route then ran
+# out of upright tracks there. Soft blockages keep global placement off each
+# mouth and 20 um around it, and later cells may still be legalized there.
+set mouth 20.0
+foreach channel $pin_channels {
+  lassign $channel channel_yl channel_yh
+  set blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $part_width + $halo}]] \
+    [dbu [expr {$channel_yl - $mouth}]] [dbu [expr {$column_x - $halo}]] [dbu [expr {$channel_yh + $mouth}]]]
+  $blockage setSoft
+}
+# The same holds where partition 3's feed turns from the east channel into
+# the south strip, beside partition 2's pin group.
+set blockage [odb::dbBlockage_create $block [dbu [expr {$x2 - 2 * $mouth}]] [$core yMin] \
+  [dbu [expr {$x2 - $halo}]] [dbu [expr {$low_y + $mouth}]]]
+$blockage setSoft
 
 puts [format "floorplan: banks %.2f x %.2f, partitions %.2f x %.2f" $bank_width $bank_height $part_width $part_height]
 puts [format "floorplan: column x %.2f to %.2f, y %.2f to %.2f" $column_x $column_east [expr {$column_top - $halo - $column_height}] [expr {$column_top - $halo}]]

@@ -18,4 +18,8 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 1000 {*}$arguments $::env(LAYOUT_IMAGE)
+set width 1000
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width {*}$arguments $::env(LAYOUT_IMAGE)

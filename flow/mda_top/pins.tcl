@@ -29,8 +29,10 @@ proc ::ports_in_order {patterns} {
 # Look input
 # On the notch's east-facing edge, from 20 um above the inner corner, so the
 # clock and the look stream enter right beside the detector. The pins are on
-# Metal3, four tracks apart.
-set x [expr {$width / 2.0 - 0.5}]
+# Metal3, four tracks apart. The router counts the notch as an obstruction,
+# so each pin ends one Metal3 spacing short of the notch's edge.
+set spacing [expr {[[[[ord::get_db] getTech] findLayer Metal3] getSpacing] / double($dbu)}]
+set x [expr {$width / 2.0 - $spacing - 0.5}]
 set y [expr {$height / 2.0 + 20.16}]
 foreach name [::ports_in_order {clk rst_n lk_valid lk_ready lk_side* lk_data*}] {
   place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {1.0 0.2}
