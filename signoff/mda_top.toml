@@ -115,16 +115,16 @@ sources.VDD = [
   ["TopMetal2", 1.0, 1298.76], ["TopMetal2", 1.0, 1358.76], ["TopMetal2", 1.0, 1418.76], ["TopMetal2", 1.0, 1478.76],
   ["TopMetal2", 1.0, 1538.76], ["TopMetal2", 1.0, 1598.76], ["TopMetal2", 1.0, 1658.76], ["TopMetal2", 1.0, 1718.76],
   ["TopMetal2", 1.0, 1778.76], ["TopMetal2", 1.0, 1838.76], ["TopMetal2", 1.0, 1898.76], ["TopMetal2", 1.0, 1958.76],
-  ["TopMetal2", 1.0, 2018.76], ["TopMetal2", 1.0, 2078.76], ["TopMetal2", 1.0, 2138.76], ["TopMetal2", 1543.56, 1118.76],
-  ["TopMetal2", 1543.56, 1178.76], ["TopMetal2", 1543.56, 1238.76], ["TopMetal2", 1543.56, 1298.76], ["TopMetal2", 1543.56, 1358.76],
-  ["TopMetal2", 1543.56, 1418.76], ["TopMetal2", 1543.56, 1478.76], ["TopMetal2", 1543.56, 1538.76], ["TopMetal2", 1543.56, 1598.76],
-  ["TopMetal2", 1543.56, 1658.76], ["TopMetal2", 1543.56, 1718.76], ["TopMetal2", 1543.56, 1778.76], ["TopMetal2", 1543.56, 1838.76],
-  ["TopMetal2", 1543.56, 1898.76], ["TopMetal2", 1543.56, 1958.76], ["TopMetal2", 1543.56, 2018.76], ["TopMetal2", 1543.56, 2078.76],
-  ["TopMetal2", 1543.56, 2138.76], ["TopMetal2", 3092.12, 98.76], ["TopMetal2", 3092.12, 158.76], ["TopMetal2", 3092.12, 218.76],
-  ["TopMetal2", 3092.12, 278.76], ["TopMetal2", 3092.12, 338.76], ["TopMetal2", 3092.12, 398.76], ["TopMetal2", 3092.12, 458.76],
-  ["TopMetal2", 3092.12, 518.76], ["TopMetal2", 3092.12, 578.76], ["TopMetal2", 3092.12, 638.76], ["TopMetal2", 3092.12, 698.76],
-  ["TopMetal2", 3092.12, 758.76], ["TopMetal2", 3092.12, 818.76], ["TopMetal2", 3092.12, 878.76], ["TopMetal2", 3092.12, 938.76],
-  ["TopMetal2", 3092.12, 998.76], ["TopMetal2", 3092.12, 1058.76],
+  ["TopMetal2", 1.0, 2018.76], ["TopMetal2", 1.0, 2078.76], ["TopMetal2", 1.0, 2138.76], ["TopMetal2", 1520.04, 1118.76],
+  ["TopMetal2", 1520.04, 1178.76], ["TopMetal2", 1520.04, 1238.76], ["TopMetal2", 1520.04, 1298.76], ["TopMetal2", 1520.04, 1358.76],
+  ["TopMetal2", 1520.04, 1418.76], ["TopMetal2", 1520.04, 1478.76], ["TopMetal2", 1520.04, 1538.76], ["TopMetal2", 1520.04, 1598.76],
+  ["TopMetal2", 1520.04, 1658.76], ["TopMetal2", 1520.04, 1718.76], ["TopMetal2", 1520.04, 1778.76], ["TopMetal2", 1520.04, 1838.76],
+  ["TopMetal2", 1520.04, 1898.76], ["TopMetal2", 1520.04, 1958.76], ["TopMetal2", 1520.04, 2018.76], ["TopMetal2", 1520.04, 2078.76],
+  ["TopMetal2", 1520.04, 2138.76], ["TopMetal2", 3045.08, 98.76], ["TopMetal2", 3045.08, 158.76], ["TopMetal2", 3045.08, 218.76],
+  ["TopMetal2", 3045.08, 278.76], ["TopMetal2", 3045.08, 338.76], ["TopMetal2", 3045.08, 398.76], ["TopMetal2", 3045.08, 458.76],
+  ["TopMetal2", 3045.08, 518.76], ["TopMetal2", 3045.08, 578.76], ["TopMetal2", 3045.08, 638.76], ["TopMetal2", 3045.08, 698.76],
+  ["TopMetal2", 3045.08, 758.76], ["TopMetal2", 3045.08, 818.76], ["TopMetal2", 3045.08, 878.76], ["TopMetal2", 3045.08, 938.76],
+  ["TopMetal2", 3045.08, 998.76], ["TopMetal2", 3045.08, 1058.76],
 ]
 sources.VSS = [
   ["TopMetal2", 1.0, 68.76], ["TopMetal2", 1.0, 128.76], ["TopMetal2", 1.0, 188.76], ["TopMetal2", 1.0, 248.76],
@@ -136,13 +136,13 @@ sources.VSS = [
   ["TopMetal2", 1.0, 1508.76], ["TopMetal2", 1.0, 1568.76], ["TopMetal2", 1.0, 1628.76], ["TopMetal2", 1.0, 1688.76],
   ["TopMetal2", 1.0, 1748.76], ["TopMetal2", 1.0, 1808.76], ["TopMetal2", 1.0, 1868.76], ["TopMetal2", 1.0, 1928.76],
   ["TopMetal2", 1.0, 1988.76], ["TopMetal2", 1.0, 2048.76], ["TopMetal2", 1.0, 2108.76], ["TopMetal2", 1.0, 2168.76],
-  ["TopMetal2", 1543.56, 1148.76], ["TopMetal2", 1543.56, 1208.76], ["TopMetal2", 1543.56, 1268.76], ["TopMetal2", 1543.56, 1328.76],
-  ["TopMetal2", 1543.56, 1388.76], ["TopMetal2", 1543.56, 1448.76], ["TopMetal2", 1543.56, 1508.76], ["TopMetal2", 1543.56, 1568.76],
-  ["TopMetal2", 1543.56, 1628.76], ["TopMetal2", 1543.56, 1688.76], ["TopMetal2", 1543.56, 1748.76], ["TopMetal2", 1543.56, 1808.76],
-  ["TopMetal2", 1543.56, 1868.76], ["TopMetal2", 1543.56, 1928.76], ["TopMetal2", 1543.56, 1988.76], ["TopMetal2", 1543.56, 2048.76],
-  ["TopMetal2", 1543.56, 2108.76], ["TopMetal2", 1543.56, 2168.76], ["TopMetal2", 3092.12, 68.76], ["TopMetal2", 3092.12, 128.76],
-  ["TopMetal2", 3092.12, 188.76], ["TopMetal2", 3092.12, 248.76], ["TopMetal2", 3092.12, 308.76], ["TopMetal2", 3092.12, 368.76],
-  ["TopMetal2", 3092.12, 428.76], ["TopMetal2", 3092.12, 488.76], ["TopMetal2", 3092.12, 548.76], ["TopMetal2", 3092.12, 608.76],
-  ["TopMetal2", 3092.12, 668.76], ["TopMetal2", 3092.12, 728.76], ["TopMetal2", 3092.12, 788.76], ["TopMetal2", 3092.12, 848.76],
-  ["TopMetal2", 3092.12, 908.76], ["TopMetal2", 3092.12, 968.76], ["TopMetal2", 3092.12, 1028.76], ["TopMetal2", 3092.12, 1088.76],
+  ["TopMetal2", 1520.04, 1148.76], ["TopMetal2", 1520.04, 1208.76], ["TopMetal2", 1520.04, 1268.76], ["TopMetal2", 1520.04, 1328.76],
+  ["TopMetal2", 1520.04, 1388.76], ["TopMetal2", 1520.04, 1448.76], ["TopMetal2", 1520.04, 1508.76], ["TopMetal2", 1520.04, 1568.76],
+  ["TopMetal2", 1520.04, 1628.76], ["TopMetal2", 1520.04, 1688.76], ["TopMetal2", 1520.04, 1748.76], ["TopMetal2", 1520.04, 1808.76],
+  ["TopMetal2", 1520.04, 1868.76], ["TopMetal2", 1520.04, 1928.76], ["TopMetal2", 1520.04, 1988.76], ["TopMetal2", 1520.04, 2048.76],
+  ["TopMetal2", 1520.04, 2108.76], ["TopMetal2", 1520.04, 2168.76], ["TopMetal2", 3045.08, 68.76], ["TopMetal2", 3045.08, 128.76],
+  ["TopMetal2", 3045.08, 188.76], ["TopMetal2", 3045.08, 248.76], ["TopMetal2", 3045.08, 308.76], ["TopMetal2", 3045.08, 368.76],
+  ["TopMetal2", 3045.08, 428.76], ["TopMetal2", 3045.08, 488.76], ["TopMetal2", 3045.08, 548.76], ["TopMetal2", 3045.08, 608.76],
+  ["TopMetal2", 3045.08, 668.76], ["TopMetal2", 3045.08, 728.76], ["TopMetal2", 3045.08, 788.76], ["TopMetal2", 3045.08, 848.76],
+  ["TopMetal2", 3045.08, 908.76], ["TopMetal2", 3045.08, 968.76], ["TopMetal2", 3045.08, 1028.76], ["TopMetal2", 3045.08, 1088.76],
 ]

@@ -33,9 +33,10 @@ export SYNTH_BLACKBOXES = mda_corr
 # Floorplan
 # An L: the rectangle W x H without its north-east quarter, where the
 # neighbouring corner-turn buffer sits. H is set by the bank column and W by
-# the west partitions, the column and the detector strip (runs/top_floorplan.rst).
+# the west partitions, the column and the detector strip (runs/top_floorplan.rst),
+# here with the 588 um partition (runs/top_floorplan_52.rst).
 # The core keeps the same margin from every edge, the notch's included.
-DIE_WIDTH = 3093.12
+DIE_WIDTH = 3046.08
 DIE_HEIGHT = 2207.52
 CORE_MARGIN_X = 11.52
 CORE_MARGIN_Y = 11.34
