@@ -321,3 +321,17 @@ $(B)/final_timing.rpt: $(B)/final.odb
 README_PICTURE_SOURCE ?= runs/mda_top_placement.png
 runs/readme_layout.png: $(README_PICTURE_SOURCE)
 	convert $< -resize 480x -colors 64 $@
+
+# Final floorplan check of a routed level
+check-final-%:
+	python3 scripts/check_floorplan.py --level $* --def build/$*/final.def --config flow/$*/config.mk --stage final
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks. Every step runs, and the target fails if any did.
+SIGNOFF_STEPS = signoff-mda_corr views-mda_corr signoff-mda_top flat-timing clock-report \
+  scan-shift-mda_corr scan-shift-mda_top xprop-mda_corr xprop-mda_top check-final-mda_corr check-final-mda_top
+.PHONY: signoff
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; exit $$status
