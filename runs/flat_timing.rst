@@ -313,3 +313,102 @@ What was not run
 * The typical corner was not run.
 * The run reads each partition copy with the same SPEF. Mirrored copies
   (``u_corr2``, ``u_corr3``) have the same wires, so this is exact.
+
+Routed run and the budget revision
+----------------------------------
+
+``make flat-timing`` then ran on both routed levels, from the top's whole
+sign-off run (``build/signoff/mda_top``, partition 611.52 um wide, commit
+ba232f5) and the partition's (``build/signoff/mda_corr``). Every mode and
+corner passes. The 14 reserved input bits that the RTL never reads
+(``lk_side[7:5]``, ``rp_wdata[31:21]``) come out of ``check_setup`` as
+endpoints of their own; the script now leaves out input ports that drive
+nothing and prints them, as sign-off's structure check allows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func
+     - slow
+     - +0.928
+     - +0.232
+   * - func
+     - fast
+     - +3.094
+     - +0.075
+   * - shift
+     - slow
+     - +7.275
+     - +0.124
+   * - shift
+     - fast
+     - +8.024
+     - +0.056
+
+The partition's budgets were then revised once from the arrivals at its
+ports: the latest over the four copies at the slow corner plus 0.25 ns, and
+the earliest at the fast corner less 0.1 ns (``boundary.rpt`` of each run).
+
+.. list-table:: Functional mode, ns from the mean clock arrival
+   :header-rows: 1
+
+   * - Ports
+     - Latest arrival
+     - Budget before
+     - Budget after (late, early)
+   * - ``pt_start``, ``pt_cfg`` in
+     - 1.674
+     - 3.401, 0
+     - 2.0, 0.0
+   * - ``pt_done`` out
+     - 1.441
+     - 3.401, 0
+     - 1.7, 0.05
+   * - ``rd_a_valid``, ``rd_a_data`` in
+     - 2.062
+     - 3.401, 0
+     - 2.4, 0.0
+   * - ``rd_a_req``, ``rd_a_addr`` out
+     - 0.695
+     - 3.401, 0
+     - 1.0, 0.0
+   * - ``rd_b_valid``, ``rd_b_data`` in
+     - 1.913
+     - 3.401, 0
+     - 2.2, 0.0
+   * - ``rd_b_req``, ``rd_b_addr`` out
+     - 0.788
+     - 3.401, 0
+     - 1.1, 0.0
+   * - ``pk_ready`` in
+     - 3.185
+     - 3.401, 0
+     - 3.5, 0.1
+   * - ``pk_valid``, ``pk_data`` out
+     - 1.670
+     - 3.401, 0
+     - 2.0, 0.0
+   * - ``rst_n`` in
+     - 3.625
+     - 3.401, 0
+     - 3.9, 0.6
+   * - ``scan_mode``, ``scan_en``, ``scan_in`` in
+     - 4.162
+     - 3.401, 0
+     - 4.5, 0.0
+   * - ``scan_out`` out
+     - 3.253
+     - 3.401, 0
+     - 3.6, 0.0
+
+In shift mode the functional ports keep a quarter of the 40 ns period. The
+reset and scan nets cross the die, so ``rst_n`` (13.525 ns) goes from 10 to
+13.8 ns, the scan inputs (11.942 ns) to 12.2 ns and ``scan_out`` (11.127 ns)
+to 11.4 ns. Three budgets were too small before the revision: ``rst_n``,
+``scan_en`` in functional mode and the scan ports in shift. The partition
+met the old ones alone, and the flat run shows the top meeting the real
+arrivals, but the partition is now closed again against the new ones.

@@ -95,15 +95,26 @@ if {[info exists ::flat_load_only]} {
 }
 
 # Checks
+# Reserved input bits that the RTL never reads show up as endpoints of their
+# own; they are left out here as sign-off's structure check allows them.
 with_output_to_variable setup_check { check_setup -verbose -unconstrained_endpoints }
 set unconstrained 0
-regexp {(\d+) unconstrained endpoints?} $setup_check -> unconstrained
-if {!$unconstrained} {
-  foreach line [split [string trim $setup_check] "\n"] {
-    if {[string trim $line] ne ""} {
-      incr unconstrained
-    }
+set unread {}
+foreach line [split [string trim $setup_check] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
   }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    lappend unread $name
+    continue
+  }
+  incr unconstrained
+}
+if {[llength $unread]} {
+  puts "flat: [llength $unread] unread input bits left out: [join $unread { }]"
 }
 
 set setup_wns [worst_slack -max]

@@ -22,13 +22,114 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Partition port budgets: 40% of the period on every port, counted from the
-# mean clock arrival, until flat timing revises them.
+# Partition port budgets, counted from the mean clock arrival. They started at
+# 40% of the period on every port and were revised once from flat timing of
+# both routed levels (runs/flat_timing.rst).
 [[timing.port]]
-name = "*"
+name = "pt_start"
 modes = ["func"]
-input_ns = [0.0, 3.4012]
-output_ns = [0.0, 3.4012]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "pt_cfg*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rd_a_valid"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "rd_a_data*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "rd_b_valid"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "rd_b_data*"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "pk_ready"
+modes = ["func"]
+input_ns = [0.1, 3.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.6, 3.9]
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "pt_done"
+modes = ["func"]
+output_ns = [0.05, 1.7]
+
+[[timing.port]]
+name = "rd_a_req"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "rd_a_addr*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "rd_b_req"
+modes = ["func"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "rd_b_addr*"
+modes = ["func"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "pk_valid"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "pk_data*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 13.8]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 12.2]
+output_ns = [0.0, 11.4]
 
 [[timing.port]]
 name = "*"
