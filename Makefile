@@ -60,8 +60,8 @@ FORCE:
 CI_OUT = build/ci
 
 test: check-tools test-cases test-function bench-unit ci-corr
-	$(MAKE) --no-print-directory synth-mda_top
-	signoff run signoff/mda_top.toml --early build/mda_top/synth.v -j $(THREADS) --out $(CI_OUT)/mda_top.early
+	$(MAKE) --no-print-directory synth-mda_top B=$(CI_OUT)/mda_top CORR_VIEWS=none
+	signoff run signoff/mda_top.toml --early $(CI_OUT)/mda_top/synth.v -j $(THREADS) --out $(CI_OUT)/mda_top.early
 	@echo "CI passed"
 
 # The committed cases must be what their generator writes

@@ -15,11 +15,14 @@ SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BANK_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 CORR_VIEWS ?= $(PROJECT_ROOT)/build/mda_corr/views
 CORR_GDS ?= $(PROJECT_ROOT)/build/mda_corr/final.gds
-export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(BANK_SRAM).lef $(CORR_VIEWS)/mda_corr.lef
+# CI synthesizes the top before the partition has any view (CORR_VIEWS =
+# none), and the partitions are then black boxes without arcs.
+corr_view = $(if $(filter none,$(CORR_VIEWS)),,$(CORR_VIEWS)/$(1))
+export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(BANK_SRAM).lef $(call corr_view,mda_corr.lef)
 export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(BANK_SRAM).gds $(CORR_GDS)
-export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib $(CORR_VIEWS)/mda_corr_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib $(CORR_VIEWS)/mda_corr_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib $(CORR_VIEWS)/mda_corr_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib $(call corr_view,mda_corr_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib $(call corr_view,mda_corr_fast.lib)
+export ADDITIONAL_TYP_LIBS = $(SRAM_HOME)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib $(call corr_view,mda_corr_typ.lib)
 export CORNERS = slow fast
 # A new outline or new timing views of the partition restart the top from
 # its floorplan, or from its tree.
