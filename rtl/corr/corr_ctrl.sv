@@ -128,7 +128,9 @@ module corr_ctrl #(
       half_q <= 1'b0;
       pair_q <= '0;
       split_q <= 1'b0;
-      lane_enable_q <= 1'b0;
+      // Reset high so that the lane clock runs in reset and clears the lanes,
+      // even when the core reset is already low at power-up.
+      lane_enable_q <= 1'b1;
     end else begin
       state_q <= state_next;
       if (state_q == IDLE && start) begin
