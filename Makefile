@@ -280,7 +280,7 @@ $(B)/views/placed/$(LEVEL).lef: $(B)/place.odb
 
 # Whole sign-off run of the level
 signoff-level: $(B)/final.def $(B)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Congestion of the global route, by gcell and by region of the floorplan
 .PHONY: congestion
