@@ -318,7 +318,7 @@ $(B)/final_timing.rpt: $(B)/final.odb
 	grep -E "worst slack|TNS|SRAM hold" $@
 
 # The README's small layout picture, scaled from the top's latest picture
-README_PICTURE_SOURCE ?= runs/mda_top_placement.png
+README_PICTURE_SOURCE ?= runs/mda_top_routed.png
 runs/readme_layout.png: $(README_PICTURE_SOURCE)
 	convert $< -resize 480x -colors 64 $@
 

@@ -41,3 +41,6 @@ top_signoff_timing_1,2026-12-21,uncommitted,mda_top,sign-off timing,0.957,0.000,
 top_signoff_timing_2,2026-12-21,uncommitted,mda_top,sign-off timing,0.930,0.000,0.017,,,,,PARTIAL with 8 groups passed (runs/top_signoff.rst)
 top_signoff_layout_1,2026-12-21,uncommitted,mda_top,sign-off layout,,,,,0,408030,,PARTIAL with 7 groups passed; IR drop 0.19% (2.23 mV); 76.1 mW (runs/top_signoff.rst)
 top_signoff_1,2026-12-21,uncommitted,mda_top,whole sign-off,0.930,0.000,0.017,2,0,408030,37.9,FAIL on gatesim (final netlist from seed1; frame 0), structure (14 unread inputs, now allowed) and record; drc lvs levels rtl mutants pass (runs/top_signoff.rst)
+release_1_corr,2026-12-21,ef89a90,mda_corr,sign-off (whole),1.298,0.000,0.082,0,0,251606,52.1,SIGNOFF PASS with 28 checks; figures recorded (runs/release_1.rst)
+release_1_top,2026-12-21,ef89a90,mda_top,sign-off (whole),0.979,0.000,0.015,0,0,408385,37.2,SIGNOFF PASS with 30 checks; floorplan check fails utilization against 52% (runs/release_1.rst)
+release_1_flat,2026-12-21,ef89a90,mda_top + 4 x mda_corr,flat timing (routed),0.981,0.000,0.015,,,,,both modes at slow and fast pass (runs/release_1.rst)

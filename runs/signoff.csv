@@ -1,14 +1,28 @@
 name,figure,value
 mda_corr,bench_patch_cycles,5121
-mda_corr,cell_area_um2,251175
-mda_corr,core_area_um2,595566
-mda_corr,die_area_um2,624117
+mda_corr,cell_area_um2,251606
+mda_corr,core_area_um2,571917
+mda_corr,die_area_um2,600113
 mda_corr,excepted_endpoints,0
 mda_corr,exceptions,3
-mda_corr,hold_slack_ns,0.07032
+mda_corr,hold_slack_ns,0.082093
 mda_corr,period_ns,8.503
-mda_corr,power_mw,11.8078
-mda_corr,setup_slack_ns,1.40474
-mda_corr,synth_cells,13317
+mda_corr,power_mw,11.6985
+mda_corr,setup_slack_ns,1.29796
+mda_corr,synth_cells,13358
 mda_corr,timed_endpoints,14209
-mda_corr,wire_length_um,569641
+mda_corr,wire_length_um,562655
+mda_top,bench_patch_cycles,5121
+mda_top,cell_area_um2,408385
+mda_top,core_area_um2,6.60486e+06
+mda_top,die_area_um2,6.72428e+06
+mda_top,excepted_endpoints,534
+mda_top,exceptions,13
+mda_top,hold_slack_ns,0.014884
+mda_top,max_delays_ns,8.5
+mda_top,period_ns,8.503
+mda_top,power_mw,76.1857
+mda_top,setup_slack_ns,0.979131
+mda_top,synth_cells,16964
+mda_top,timed_endpoints,24482
+mda_top,wire_length_um,1.78168e+06

@@ -76,13 +76,24 @@ start alone, and always in frame 0::
     ERROR 175327000 frame 0 word 3: got 00000624, expected fffffff7
 
 The same runs pass from seeds 2 and 3 and from all ones, and every run of the
-synthesized netlist passes, so a state that reset does not set reaches the
-first fit, and the two netlists only draw it differently. Every register of
-the fit has a reset. The mutants check names two registers that are never
-reset, ``u_detector.max_valid`` and the bank arbiters' ``last_grant``. The
-first would let the detector take a stale maximum instead of the settings'
-shift on the first line of a frame, which fits a fault in frame 0 alone.
-This is an RTL matter and stays in ``signoff/pending`` until it is mended.
+synthesized netlist passes. The first reading of the mutants' survivors
+pointed at ``u_detector.max_valid``, but that register has a reset, and the
+survivor only meant that removing it changed nothing.
+
+A probe copy of the simulation then found the cause in the partition. The
+synchronized core reset can start low at power-up and so give no falling
+edge. Most flops still see the low level at every clock edge, but the lag
+lanes run on the gated lane clock, whose enable was reset low, so the lanes
+saw neither an edge of reset nor a clock edge, and their sums kept their
+start-up values into the first pass. Upstream of the partitions every signal
+matched the RTL, and the first peak word of partition 0 differed. The RTL
+failed the same way from six of 24 random starts, and the synthesized
+netlist from four. Which netlist fails from which seed depends only on the
+random values that its synchronizer flops draw.
+
+The fix resets the lane clock enable high, so that the lane clock runs in
+reset (commit 0ae64cf). The next whole run passed gatesim from every start
+(``runs/release_1.rst``).
 
 The record check needs a row of ``runs/signoff.csv`` written by a run with
 ``--record``. That waits for a run that passes.
@@ -91,4 +102,5 @@ What was not run
 ----------------
 
 The kit's extra DRC rules and its density rules were not run. Flat timing
-and the clock report across both levels were not rerun on the routed top.
+and the clock report across both levels were run on the routed top later
+(``runs/flat_timing.rst``, ``runs/release_1.rst``).
