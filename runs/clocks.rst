@@ -58,3 +58,45 @@ What was not run
 * No figure of the top's own tree, of the banks' early clocks or of the skew
   between the levels exists yet.
 * The ``shift`` mode is not reported, since its clocks take the same tree.
+
+Routed run
+----------
+
+``make clock-report`` ran on both routed levels in the first whole sign-off
+(``runs/release_1.rst``, commit ef89a90), with flat parasitics and one corner
+to a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``clk`` at every level's registers (11,613 sinks)
+     - 2.445 to 2.955 ns, mean 2.583, skew 0.510
+     - 1.095 to 1.230 ns, mean 1.142, skew 0.135
+   * - top registers (3,609)
+     - mean 2.621, skew 0.410
+     - mean 1.134, skew 0.135
+   * - each partition's registers (2,001)
+     - means 2.478 to 2.599, skew 0.150 to 0.155
+     - means 1.118 to 1.163, skew 0.045 to 0.055
+   * - partition registers against the top's mean
+     - -0.144 to -0.022 ns
+     - up to +0.022 ns
+   * - insertion inside a partition, flat against its own view
+     - 1.176 to 1.203 against 1.211 ns
+     - 0.491 against 0.506 ns
+   * - bank clock lead over the launching registers (16 ports)
+     - 0.395 to 0.642 ns
+     -
+   * - surface SRAM clock lead (4 copies)
+     - 0.587 to 0.593 ns
+     -
+   * - ``rp_clk`` (117 sinks)
+     - mean 0.639, skew 0.015
+     -
+
+Partition 3 sits nearest the clock port at the inner corner, so its
+registers see the clock 0.144 ns before the top's mean, which its port
+budgets absorb (flat timing passes).
