@@ -44,3 +44,5 @@ top_signoff_1,2026-12-21,uncommitted,mda_top,whole sign-off,0.930,0.000,0.017,2,
 release_1_corr,2026-12-21,ef89a90,mda_corr,sign-off (whole),1.298,0.000,0.082,0,0,251606,52.1,SIGNOFF PASS with 28 checks; figures recorded (runs/release_1.rst)
 release_1_top,2026-12-21,ef89a90,mda_top,sign-off (whole),0.979,0.000,0.015,0,0,408385,37.2,SIGNOFF PASS with 30 checks; floorplan check fails utilization against 52% (runs/release_1.rst)
 release_1_flat,2026-12-21,ef89a90,mda_top + 4 x mda_corr,flat timing (routed),0.981,0.000,0.015,,,,,both modes at slow and fast pass (runs/release_1.rst)
+release_1_place_corr,2026-12-21,ef89a90,mda_corr,detailed placement,1.021,0.000,-0.192,,,,,placed stage of the release build, ideal clocks (make timing-mda_corr)
+release_1_place_top,2026-12-21,ef89a90,mda_top,detailed placement,0.893,0.000,-0.219,,,,,placed stage of the release build, ideal clocks (make timing-mda_top)
