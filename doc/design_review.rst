@@ -24,7 +24,7 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - serious
      - The ingest copies the set into the tag of its half and disarms it.
        ``lk_ready`` stays low until the next set is armed.
-     - ``settings``: settings rewritten for every patch at four, five and
+     - ``looks``: settings rewritten for every patch at four, five and
        eight looks, one set armed late
    * - DR2
      - A frame over blocks 0 to 7 with first on block 0 cleared only block 0,
@@ -33,15 +33,16 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - serious
      - A written flag per range block, cleared by a first patch, a write into
        an unwritten block and a saturating add.
-     - ``frames``: three frames with different shifts and a full-scale frame
+     - ``frames``: three frames with different shifts; ``fullscale``: a
+       frame that saturates
    * - DR3
      - With round 1 on partitions 1 to 3, six banks had a reader east of the
        column and about 126 wires ran over banks.
      - serious
      - Round 1 is (6,7) on 0, (5,6) on 1 with its streams swapped, (4,5) on 3,
        and the bank slots follow the readers.
-     - ``looks8``; the top's global route with no overflow in the west
-       channel
+     - ``looks`` (eight looks, the swapped pair); the top's global route
+       with no overflow in the west channel (``runs/top_routed.rst``)
    * - DR4
      - A core reset at bin 200 made the ingest write bins 200 to 511 as 0 to
        311, and later halves mixed two patches.
@@ -71,13 +72,16 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - A south strip of at least 40 um kept clear of logic, pins at the
        master's south-east corner, the fit moved to the east channel.
      - the top's global route with no overflow in the south strip
+       (``runs/top_routed.rst``)
    * - DR8
      - The detector strip beside the notch was 32.5 um wide against 47 um
        needed.
      - serious
      - W derived from the strips, detector across the inner corner, top
        utilization recomputed from synthesis.
-     - the utilization script on the placed top
+     - the utilization checks on the routed top, 37.2% against 52% and
+       listed as pending (``runs/release_1.rst``, five narrower floorplans
+       in ``runs/top_floorplan_52.rst``)
    * - DR9
      - A core reset after a header and one coefficient left the consumer two
        words out of step.
@@ -98,7 +102,8 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
        positive.
      - minor
      - A 34-bit curvature, end and sign registers, a kept bit-31 register.
-     - ``peak``: a peak near full scale; the registers in the netlist
+     - ``fullscale``: a peak near full scale; the three registers are in
+       the partition's netlist (``runs/corr_placed.rst``)
    * - DR12
      - A range block above 3 at six or more looks overlaps the other pair's
        half of the surface.
@@ -109,14 +114,16 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - SRAM figures were read at the smallest clock slew.
      - minor
      - Figures restated at the tree's slew, hold cells sized from them.
-     - sign-off hold at every corner on every SRAM input
-       (``runs/corr_signoff.rst`` for the surface SRAM)
+     - sign-off hold at every corner on every SRAM input: banks in
+       ``runs/release_1.rst`` (worst +0.015 ns, fast), surface SRAM in
+       ``runs/corr_signoff.rst``
    * - DR14
      - 68 um pin channels carried two 379-pin edges, read registers and hold
        cells.
      - minor
      - 90 um pin channels.
      - the top's global route with no overflow in the pin channels
+       (``runs/top_routed.rst``)
    * - R1
      - A dropped patch took the next set for the following patch, so no
        partition saw ``last``, or a dropped first patch let the new frame

@@ -99,3 +99,36 @@ The hold slack of the top at the fast corner (+0.015 ns in both the top's
 own run and flat) is the thinnest margin of the design. The worst paths are
 the bank data inputs, which the tree clocks 0.43 to 0.56 ns early on
 purpose.
+
+Hold at the bank inputs
+-----------------------
+
+``scripts/sram_hold.tcl`` read the top's sign-off layout and parasitics of
+this run and gives the worst hold slack on each group of bank input pins
+(eight banks; the surface SRAMs are inside the partitions, whose own figures
+are in ``runs/corr_signoff.rst``). Pins tied in the wrapper have no path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Slow (ns)
+     - Fast (ns)
+   * - ``A_ADDR`` (72)
+     - +0.349
+     - +0.103
+   * - ``A_DIN`` (256)
+     - +0.269
+     - +0.090
+   * - ``A_MEN``, ``A_WEN`` (8 each)
+     - +0.391, +0.396
+     - +0.113, +0.116
+   * - ``B_ADDR`` (72)
+     - +0.179
+     - +0.015
+   * - ``B_MEN``, ``B_REN`` (8 each)
+     - +0.422, +0.415
+     - +0.123, +0.123
+   * - ``A_REN``, ``B_WEN``, ``B_DIN``, byte masks
+     - tied
+     - tied
