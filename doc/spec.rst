@@ -291,15 +291,42 @@ y above H/2), where another team's corner-turn buffer sits. The eight banks
 form one column just west of x = W/2, running the full height, in four
 facing pairs whose 90 um pin channels open east and west. The north pairs
 hold banks 0, 1, 6 and 7, with 1 and 6 nearest the middle, and the south
-pairs hold banks 2 to 5. Partition 0 sits north-west and partition 1
-south-west of the column, with a west channel of about 60 um. Partitions 2
-and 3 sit side by side east of the column in the south half, mirrored about
-the vertical axis, so their pin groups face west. Partition 3 touches no
-bank: its streams run along a south strip of at least 40 um under partition
-2, kept clear of logic. Look input pins are on the notch's east-facing edge,
-with the detector and bank writer in the strip between them and the column.
-The fit, the register port and the result registers sit at the south end of
-the east channel, with the ``res_`` and ``rp_`` pins on the south edge.
+pairs hold banks 2 to 5. From the north the column reads 0, 7, 1, 6, 5,
+2, 4, 3, so that the pin channels lie between 0 and 7, 1 and 6, 5 and 2, and
+4 and 3. Partition 0 sits north-west and partition 1 south-west of the
+column, with a west channel between them and the column. Partitions 2 and 3
+sit side by side east of the column in the south half, mirrored about the
+vertical axis, so their pin groups face west. Partition 3 touches no bank:
+its streams run along a south strip under partition 2, kept clear of logic,
+and rise into its pins through the channel between partitions 2 and 3. Look
+input pins are on the notch's east-facing edge, with the detector and bank
+writer in the strip between them and the column. The fit, the register port
+and the result registers sit at the south end of the east channel, with the
+``res_`` and ``rp_`` pins on the south edge.
+
+.. list-table:: Channels, sized from their wire counts
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Carries
+   * - west channel
+     - 73 um
+     - the feeds of partitions 0 and 1 from banks 1, 2, 5 and 6, the tree,
+       hold cells and antenna diodes (one gcell over the 66 um that 136
+       wires need)
+   * - pin channels
+     - 90 um
+     - two 379-pin bank edges, the read registers and hold cells
+   * - south strip
+     - 52 um
+     - the 136 wires of partition 3's feed
+   * - between partitions 2 and 3
+     - 45 um
+     - the 84 stream wires that rise into partition 3
+   * - strip beside the notch
+     - 143.5 um
+     - the look input registers, the detector and the bank writer
 
 The master has its stream, peak and control pins in one group at its
 south-east corner, on the east edge and the east end of the south edge.
@@ -313,7 +340,13 @@ west, and run north to south only in the channels.
 Utilization is standard-cell area over the core area less the notch and
 every SRAM and partition footprint with its halo, 52% at both levels. Halos
 are 20 um at SRAM pin edges and 5 um elsewhere. The outlines that follow
-from the first synthesis are derived in ``runs/``.
+from the first synthesis are derived in ``runs/corr_outline_52.rst`` and
+``runs/top_floorplan.rst``: the partition is 588.0 x 1,020.6 um at 52.1%, and
+the top W 3,046.08 x H 2,207.52 um at 37.2%. H is set by the bank column and
+the south half, and W by the west partitions, the west channel, the column
+and the strip beside the notch. The top misses 52%, because the logic that
+must sit east of the column cannot be held at a routable density in a
+narrower die (``runs/top_floorplan_52.rst``).
 
 Static IR drop
 ~~~~~~~~~~~~~~
