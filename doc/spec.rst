@@ -312,9 +312,9 @@ and the result registers sit at the south end of the east channel, with the
      - Carries
    * - west channel
      - 73 um
-     - the feeds of partitions 0 and 1 from banks 1, 2, 5 and 6, the tree,
-       hold cells and antenna diodes (one gcell over the 66 um that 136
-       wires need)
+     - the read feeds between the bank column and partitions 0 and 1, the
+       tree, hold cells and antenna diodes (one gcell over the 66 um that
+       136 wires need)
    * - pin channels
      - 90 um
      - two 379-pin bank edges, the read registers and hold cells
