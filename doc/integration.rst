@@ -75,8 +75,10 @@ in ``interface.rst``. Chain lengths are in ``runs/scan_shift.rst``.
 Hand-off views
 --------------
 
-``make`` builds every view from the checkout: the GDS with the partitions
-merged, the LEF abstract, a Liberty view for each corner, the netlist, the
-SPEF of each corner and the SDC of each mode. The partition's own views are
-built the same way and are read by the top. The Makefile's targets and the
-build folders are listed in the README.
+Every view is built from the checkout. ``make gds-mda_top`` writes the GDS
+with the four partitions merged, ``make views-LEVEL`` the LEF abstract and a
+Liberty view for each corner (each corner in a session of its own), and the
+sign-off run of each level writes its final netlist and the SPEF of each
+corner under ``build/signoff/LEVEL/``. The SDC of each mode is
+``constraints/LEVEL.MODE.sdc``. A target that gathers these into one hand-off
+folder is not written yet.
