@@ -75,10 +75,11 @@ in ``interface.rst``. Chain lengths are in ``runs/scan_shift.rst``.
 Hand-off views
 --------------
 
-Every view is built from the checkout. ``make gds-mda_top`` writes the GDS
-with the four partitions merged, ``make views-LEVEL`` the LEF abstract and a
-Liberty view for each corner (each corner in a session of its own), and the
-sign-off run of each level writes its final netlist and the SPEF of each
-corner under ``build/signoff/LEVEL/``. The SDC of each mode is
-``constraints/LEVEL.MODE.sdc``. A target that gathers these into one hand-off
-folder is not written yet.
+The views are built from the checkout. ``make gds-mda_top`` writes the GDS
+with the four partitions merged, ``make views-mda_corr`` the partition's LEF
+abstract and a Liberty view for each corner (each corner in a session of its
+own), and the sign-off run of each level writes its final netlist and the
+SPEF of each corner under ``build/signoff/LEVEL/``. The SDC of each mode is
+``constraints/LEVEL.MODE.sdc``. The top's own LEF and Liberty views need a
+views SDC of the top, and they and a target that gathers every view into one
+hand-off folder are not written yet.
