@@ -31,7 +31,7 @@ define sim_judge
 	then echo "pass $(1)"; else echo "FAIL $(1)"; fi
 endef
 
-.PHONY: bench-verilator bench-poppy bench-unit bench-cases
+.PHONY: bench-verilator bench-sim bench-unit bench-cases
 
 bench-cases:
 	python3 tests/cases/gen_cases.py
@@ -58,7 +58,7 @@ bench-verilator: $(SIM_DIR)/verilator/mda_tb $(SIM_CASES)
 		case "$$result" in pass*) ;; *) status=1 ;; esac; \
 	done; exit $$status
 
-bench-poppy: $(SIM_DIR)/top.f $(SIM_CASES)
+bench-sim: $(SIM_DIR)/top.f $(SIM_CASES)
 	@status=0; for test in $(SIM_TESTS); do \
 		log=$(SIM_DIR)/poppy_$$test.log; \
 		start=$$(date +%s%N); \
