@@ -170,7 +170,7 @@ Views for the top
 -----------------
 
 ``make views-mda_corr`` writes them into ``build/mda_corr/views/``, each in
-a laypnr session of its own:
+a session of its own of the layout tool:
 
 .. list-table::
    :header-rows: 1

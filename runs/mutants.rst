@@ -264,7 +264,7 @@ Run times of ``make bench-verilator`` (4 build threads, one run at a time):
      - 12,223
 
 Runs without a new case moved by up to 0.4 s between the two measurements,
-which is load on the machine. ``make bench-poppy`` passes every run, in
+which is load on the machine. ``make bench-sim`` passes every run, in
 38.7 s for all seven (``fullscale`` 17.2 s). The signoff check's own bench
 took 31 s for its eleven items at the top.
 
