@@ -254,7 +254,7 @@ Each of the run's own checks was run once on a bad input:
    * - the partition's SPEF cut after 7,000 of its nets
      - ``FAIL flat func slow: 33172 loaded drivers without parasitics and 0 in part, over 0``
    * - the top's own placement SPEF read under ``-path u_corr0``
-     - the timer stops with ``STA-1644`` (``net lk_data[0] leaves u_corr0 by a port``), and the session fails
+     - the timer stops on a net that leaves ``u_corr0`` by a port, and the session fails
    * - the ``func`` SDC without the ``res_`` output delays
      - ``FAIL flat func slow: 33 unconstrained endpoints``
    * - the placed top as it is

@@ -140,7 +140,4 @@ The global router's final congestion report shows no overflow on any layer
 (17.5% of the resources used). Its count against the capacity that detailed
 routing can fill leaves one track on one gcell edge, at (633.6, 1,281.6) um
 in the west channel beside partition 0's pin group, where the tightest gcell
-stands at 107%. Detailed routing closed it with no violation::
-
-    [INFO GRT-9011] Tightest area (633.6, 1281.6) (662.4, 1310.4) um: 107% of what detailed routing can fill; 0.0% of the die is above 100%.
-    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+stands at 107%. Detailed routing closed it with no violation.

@@ -117,7 +117,8 @@ Placement gave 44.5% and +0.239 ns, with the synchronized reset into
 overflow::
 
     Total           1322034        305480           23.11%            13 /  9 / 4863
-    [INFO GRT-9011] Tightest area (1310.4, 43.2) (1339.2, 72.0) um: 155% of what detailed routing can fill; 1.1% of the die is above 100%.
+
+The tightest gcell, at (1310.4, 43.2) um, stood at 155% of what detailed routing can fill, and 1.1% of the die was above 100%.
 
 The read data of partition 3 still sits under the column (y = 15 to 23 um),
 and the request queues and address registers of streams 4, 5 and 7 in the
@@ -212,7 +213,8 @@ the worst path, and global routing 589 tracks of overflow::
 
     u_corr3/rst_n (mda_corr)                5.58    5.45    0.13 (MET)
     Total           1294554        272005           21.01%             5 /  6 / 589
-    [INFO GRT-9011] Tightest area (1353.6, 345.6) (1382.4, 374.4) um: 124% of what detailed routing can fill; 0.8% of the die is above 100%.
+
+The tightest gcell, at (1353.6, 345.6) um, stood at 124% of what detailed routing can fill, and 0.8% of the die was above 100%.
 
 The pin channel of banks 3 and 4 is down from 27,358 to 14,152 um2 of cells,
 and the passage under the column, the banks and that pin channel are nearly
@@ -250,7 +252,8 @@ scripts from a copy of the last commit.
 It placed at 35.3% with +0.688 ns and routed globally with no overflow::
 
     Total           1466615        235549           16.06%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (1353.6, 576.0) (1382.4, 604.8) um: 104% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The tightest gcell, at (1353.6, 576.0) um, stood at 104% of what detailed routing can fill, and 0.0% of the die was above 100%.
 
 .. image:: mda_top_placement_52_w3046.png
 
