@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 52% utilization of the area left by the surface
+# SRAM and its halo (588.0 x 1,020.6 um at 52.1%).
+[[goal]]
+figure = "die_area_um2"
+max = 601100

@@ -66,3 +66,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_patch_cycles"
 max = 5171
+
+# Outline at RTL freeze: 52% utilization of the area left by the banks, the
+# partitions, their halos and the notch, as the die's bounding box
+# (W 2,843 x H 2,207.52 um, notch included).
+[[goal]]
+figure = "die_area_um2"
+max = 6280000
