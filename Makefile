@@ -264,9 +264,12 @@ $(B)/final.gds: $(B)/final.def $(MACRO_LAYOUT_GDS)
 VIEW_SDC = constraints/$(LEVEL).views.sdc
 view_libs = $(STDCELL_$(1)_LIB) $(ADDITIONAL_$(1)_LIBS)
 STDCELL_TYP_LIB = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-$(B)/views/$(LEVEL).lef: $(B)/final.odb
+# The abstract blocks the outline's bounding box, so an L's blockages are cut
+# back to the L, leaving its notch free for the neighbour.
+$(B)/views/$(LEVEL).lef: $(B)/final.odb $(B)/final.def
 	mkdir -p $(@D)
 	LAYOUT_DB=$< VIEW_LEF=$@ $(run_layout_script) flow/common/abstract.tcl
+	python3 scripts/lef_outline.py --def $(B)/final.def --lef $@
 
 $(B)/views/$(LEVEL)_%.lib: $(B)/final.odb $(VIEW_SDC)
 	mkdir -p $(@D)
@@ -335,3 +338,6 @@ signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; exit $$status
+
+# Hand-off views, budgets, pin orders and reports of both levels
+include handoff.mk

@@ -1,52 +1,222 @@
 Integration notes
 =================
 
-Teesta-MDA is delivered as one hardened block, ``mda_top``, that holds four
-copies of the hardened correlator partition ``mda_corr``. This page lists
-what chip integration needs beyond ``interface.rst``.
+Teesta-MDA is delivered as one hardened block, ``mda_top``, which holds four
+copies of the hardened correlator partition ``mda_corr`` (``u_corr0`` to
+``u_corr3``) and eight look banks. The chip sees only ``mda_top``. The
+partition's views and budgets are delivered too, because the chip's flat
+timing reads them and because the ECO changes the partition alone. Ports and
+registers are specified in ``interface.rst``. This page covers what chip
+integration needs beyond it.
 
-Outline and neighbours
-----------------------
+Every figure below names its run. ``release_1`` is the first whole sign-off
+of both levels (``runs/release_1.rst``, figures in ``runs/signoff.csv``).
 
-The block is an L: a rectangle W by H without its north-east quarter. The
-corner-turn buffer of the azimuth FFT engine sits in that quarter, so the
-look stream enters on the notch's east-facing edge, close to its source.
-Results and the register port leave on the south edge. The current W and H,
-and the utilization behind them, are recorded in ``runs/``.
+Hand-off files
+--------------
 
-The block routes signals on Metal1 to Metal5 and uses TopMetal1 and
-TopMetal2 for power.
+``make handoff`` gathers both levels, the frozen design and the ECO, into
+``build/handoff/VARIANT/LEVEL/`` (``frozen`` or ``eco``, ``mda_corr`` or
+``mda_top``). It copies or writes every item afresh on each run and fails
+for each one whose source is missing, so a folder is complete only when the
+target passes. ``runs/handoff.rst`` records its runs.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The block's grid is
-fed at its TopMetal2 straps where they meet the die edge. The static drop
-budget of 3% is shared out as 2% for the top and 1% for each partition, so
-the chip grid must hold the straps' ends within the chip's own share.
+   * - File
+     - Contents
+     - Source
+   * - ``LEVEL.odb``, ``LEVEL.def``, ``LEVEL.gds``
+     - routed database, its DEF and the GDS (the top's with the partitions
+       merged)
+     - the level's build folder
+   * - ``LEVEL.v``
+     - routed netlist
+     - the level's build folder
+   * - ``LEVEL.lef``
+     - abstract: pins, outline and blockages
+     - written from the database
+   * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - timing model, one corner to a session
+     - written from the database and ``constraints/LEVEL.views.sdc``
+   * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of the level's own nets
+     - sign-off's files, see below
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, as signed off
+     - ``constraints/``
+   * - ``timing/MODE/CORNER/setup.rpt``, ``hold.rpt``
+     - worst paths of each mode and corner
+     - sign-off
+   * - ``ir/VDD.log``, ``ir/VSS.log``, ``ir/*.voltage.csv``
+     - static IR drop report and the voltage at every instance
+     - sign-off
+   * - ``pin_order.csv``, ``pin_order.txt``
+     - edge, layer, order and position of every pin, and the outline
+     - ``scripts/pin_order.py`` on the DEF
+   * - ``port_budgets.csv`` (partition only)
+     - input and output delay of every port in each mode
+     - ``scripts/port_budgets.py`` on the partition's sign-off configuration
+   * - ``views.txt``
+     - the LEF and Liberty views checked against the DEF
+     - ``scripts/check_views.py``
+
+Sign-off extracts each level once, with the PDK's OpenRCX rules, and writes
+one SPEF per corner with the capacitance unit scaled to 1.12 (slow), 1.0
+(typical) and 0.88 (fast). Resistance is not scaled. The top's SPEF holds the
+top's nets only. For flat timing, each partition copy's SPEF is read with
+``-path u_corrN``, as ``scripts/flat_timing.tcl`` does.
+
+The SDC files set every port delay against the mean clock arrival at the
+level's registers, which they take from the sign-off command's SDC procedure
+(``at_mean_arrival``), so they are read where that command is installed.
+
+Outline
+-------
+
+The block is an L, a rectangle without its north-east quarter, where the
+corner-turn buffer of the azimuth FFT engine sits. In ``release_1``
+(``build/mda_top/final.def``) the outline is W 3,046.08 x H 2,207.52 um,
+and the notch is x > 1,523.04 um and y > 1,103.76 um. The outline may still
+change before tape-out, so take the current one from ``pin_order.txt``, whose
+first lines give the DEF's corners and the two rectangles of the L.
+
+The LEF has ``SIZE`` of the bounding box. Its blockages cover the L on every
+layer from GatPoly to TopMetal2 and leave the notch free, and its OVERLAP
+layer carries the L, so a placer can abut the neighbour in the notch.
+
+The partition is a 588.0 x 1,020.6 um rectangle. In ``release_1`` its copies
+are placed as follows (lower left corner in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Position
+     - Orientation
+   * - ``u_corr0``
+     - 16.52, 1,117.42
+     - N
+   * - ``u_corr1``
+     - 16.52, 66.82
+     - N
+   * - ``u_corr2``
+     - 1,808.56, 66.82
+     - FN (mirrored about the vertical axis)
+   * - ``u_corr3``
+     - 2,441.56, 66.82
+     - FN
+
+Pins
+----
+
+``pin_order.csv`` lists every pin once, with its edge (named by the side it
+faces and its coordinate, such as ``east x=1523.04``), its layer, its order
+along the edge from the west or south end, and its position. Supply pins are
+listed as straps. Bus bits run in ascending order along the edge. The top's
+pins in ``release_1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Span (um)
+   * - notch, facing east (x = 1,523.04)
+     - Metal3
+     - ``clk``, ``rst_n``, ``lk_valid``, ``lk_ready``, ``lk_side[7:0]``,
+       ``lk_data[31:0]``
+     - y 1,123.92 to 1,196.16
+   * - south (y = 0)
+     - Metal2
+     - ``scan_out[24:0]``, ``scan_in[24:0]``, ``scan_en``, ``scan_mode``
+     - x 466.56 to 564.48
+   * - south (y = 0)
+     - Metal2
+     - ``res_valid``, ``res_ready``, ``res_data[31:0]``, ``rp_clk``,
+       ``rp_rst_n``, ``rp_req``, ``rp_we``, ``rp_ack``, ``rp_addr[15:0]``,
+       ``rp_wdata[31:0]``, ``rp_rdata[31:0]``
+     - x 1,472.64 to 1,699.20
+
+The pins on the notch stand 0.21 um inside the edge, one spacing, because
+pins on the edge itself left the router with violations there
+(``runs/top_routed.rst``). No pin lies on the west, north or outer east
+edge.
+
+The partition's pins form one group at its south-east corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Span (um)
+   * - east (x = 588.0)
+     - Metal3
+     - ``rd_a_data``, ``rd_a_valid``, ``rd_a_req``, ``rd_a_addr``, then
+       the same for ``rd_b``
+     - y 20.16 to 168.0
+   * - south (y = 0)
+     - Metal2
+     - ``scan_out[3:0]``, ``scan_in[3:0]``, ``scan_en``, ``scan_mode``,
+       ``clk``, ``rst_n``, ``pt_cfg[15:0]``, ``pt_start``, ``pt_done``,
+       ``pk_data[31:0]``, ``pk_ready``, ``pk_valid``
+     - x 446.88 to 567.84
 
 Clocks and resets
 -----------------
 
-``clk`` (117.6 MHz) and ``rp_clk`` (50 MHz) are asynchronous to each other.
-Both resets are asserted asynchronously and released through the block's own
-synchronizers, so they need no timing relation to any clock. The consumer of
-the ``res`` stream must be reset with ``rst_n``. After a core reset the first
-result word is a header, and the first patch that the source sends is lost
-(``interface.rst`` explains why).
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Function
+     - Shift
+     - Latency at the registers (``release_1``, slow / fast)
+   * - ``clk``
+     - the chip's core clock, on the notch edge
+     - 8.503 ns (117.6 MHz)
+     - 40 ns
+     - 2.621 / 1.134 ns mean, skew 0.410 / 0.135 ns
+   * - ``rp_clk``
+     - the register port master, on the south edge
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns
+     - 0.639 ns mean (slow), 117 registers
+
+``clk`` drives every core register, the eight banks and the four
+partitions, whose own trees add about 1.2 ns at the slow corner
+(``runs/clocks.rst``). There are no generated clocks. The Liberty views give
+each clock pin's insertion delay (``max_clock_tree_path`` and
+``min_clock_tree_path``), and their clock-to-output arcs count from the
+clock pin, tree included.
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain, so they need no timing relation
+to a clock. The SDC still bounds the raw reset wires at 8.5 ns, and the top's
+views carry that bound as a setup arc on each reset. The
+consumer of ``res`` must be reset with ``rst_n``. After a core reset the
+first result word is a header, and the first patch that the source sends is
+lost (``interface.rst``). Inside the block, the synchronized core reset
+reaches the partitions' ``rst_n`` pins with no register on the way and is
+timed there for recovery and removal.
 
 Port timing
 -----------
 
-Every port budget counts from the mean clock arrival at the block's port
-registers.
+Every budget counts from the mean clock arrival at the block's port
+registers, and applies to both directions of its interface.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Clock
-     - Budget inside the block, both directions
+     - Budget inside the block
    * - ``lk_``
      - ``clk``
      - 3.4 ns
@@ -57,29 +227,150 @@ registers.
      - ``rp_clk``
      - 9 ns
    * - scan ports
-     - the chain's clock, 40 ns in shift
-     - 25% of the period
+     - the chain's clock
+     - 25% of the period (chain 8 on ``rp_clk``, the others on ``clk``)
 
 Every port is registered at the pin except ``res_ready``, which enables the
-result output register directly so that no word is sent twice. Ports are
-timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
+result output register directly, so that no word is sent twice. Ports are
+timed with an ``sg13g2_buf_4`` driver and a 10 fF load. The views are
+written without the driver, so the chip adds its own.
 
-Test
+Partition budgets
+-----------------
+
+The partition's budgets started at 40% of the period and were revised once
+from flat timing of both routed levels (``runs/flat_timing.rst``).
+``port_budgets.csv`` is written from the partition's sign-off configuration,
+so it always matches what sign-off holds the partition to. The functional
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay outside the partition, min / max (ns)
+   * - ``pt_start``, ``pt_cfg``
+     - in
+     - 0.0 / 2.0
+   * - ``rd_a_valid``, ``rd_a_data``
+     - in
+     - 0.0 / 2.4
+   * - ``rd_b_valid``, ``rd_b_data``
+     - in
+     - 0.0 / 2.2
+   * - ``pk_ready``
+     - in
+     - 0.1 / 3.5
+   * - ``rst_n``
+     - in
+     - 0.6 / 3.9
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 0.0 / 4.5
+   * - ``pt_done``
+     - out
+     - 0.05 / 1.7
+   * - ``rd_a_req``, ``rd_a_addr``
+     - out
+     - 0.0 / 1.0
+   * - ``rd_b_req``, ``rd_b_addr``
+     - out
+     - 0.0 / 1.1
+   * - ``pk_valid``, ``pk_data``
+     - out
+     - 0.0 / 2.0
+   * - ``scan_out``
+     - out
+     - 0.0 / 3.6
+
+In shift every port has 10 ns (25% of 40 ns), except ``rst_n`` (13.8 ns),
+the scan inputs (12.2 ns) and the scan outputs (11.4 ns), which cross the
+die.
+
+Scan
 ----
 
-``scan_mode`` = 1 puts the block in test mode: the reset synchronizers are
-bypassed after their last flop and every clock gate is forced on. Shift runs
-with ``scan_en`` = 1 at 40 ns on both clock ports. The 25 chains are listed
-in ``interface.rst``. Chain lengths are in ``runs/scan_shift.rst``.
+``scan_mode`` = 1 puts the block in test mode. The reset synchronizers are
+then bypassed after their last flop and every clock gate is forced on. Shift
+runs with ``scan_en`` = 1 at 40 ns on both clock ports. Every flop except the
+SRAM contents is on one of 25 chains, whose ports are on the south edge
+(lengths from ``runs/scan_shift.rst``).
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-The views are built from the checkout. ``make gds-mda_top`` writes the GDS
-with the four partitions merged, ``make views-mda_corr`` the partition's LEF
-abstract and a Liberty view for each corner (each corner in a session of its
-own), and the sign-off run of each level writes its final netlist and the
-SPEF of each corner under ``build/signoff/LEVEL/``. The SDC of each mode is
-``constraints/LEVEL.MODE.sdc``. The top's own LEF and Liberty views need a
-views SDC of the top, and they and a target that gathers every view into one
-hand-off folder are not written yet.
+   * - ``scan_in`` / ``scan_out`` bits
+     - Logic
+     - Clock
+     - Flops a chain
+   * - 6:0
+     - top
+     - ``clk``
+     - 452
+   * - 7
+     - top
+     - ``clk``
+     - 445
+   * - 8
+     - top, register port front end
+     - ``rp_clk``
+     - 117
+   * - 12:9, 16:13, 20:17, 24:21
+     - partitions 0, 1, 2 and 3
+     - ``clk``
+     - 501, 501, 501, 498
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The top's supply
+pins are its TopMetal2 straps, 10 um wide, in ``VDD`` and ``VSS`` pairs at
+a 60 um pitch, running east to west across the die. The chip feeds them where they meet the die edge: on
+the west edge, on the notch's east-facing edge and on the outer east edge
+below the notch. Under them the top has TopMetal1 straps outside the
+partitions (2.2 um at 75.6 um), Metal5 straps over the banks, and Metal1
+rails. Each partition's supply pins are its own TopMetal1 straps, which the
+top joins from TopMetal2.
+
+The static drop limit of 3% per rail is shared out as 2% for the top and 1%
+for a partition, because the drops of the two levels add. Sign-off took the
+top's strap ends as ideal sources, so whatever the chip grid drops before
+them comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - Share
+     - ``VDD`` / ``VSS`` (``release_1``)
+   * - ``mda_top``
+     - TopMetal2 strap ends at the die edge
+     - 2%
+     - 0.191% / 0.178%
+   * - ``mda_corr``
+     - its TopMetal1 straps
+     - 1%
+     - 0.061% / 0.049%
+
+Keep-outs
+---------
+
+The notch is free on every layer for the neighbour. The rest of the L is
+blocked on every layer up to TopMetal2, so no chip wire may cross the block.
+The chip's own TopMetal2 must meet the block's straps at the die edge to
+feed them. Halos and channels inside the block are its own concern and are
+listed in ``spec.rst``.
+
+The ECO
+-------
+
+The invalid-mark ECO changes the partition master alone. Its outline, pins
+and pin order are kept (the ``pin_order.csv`` of the ECO partition is
+identical to the frozen one), and the top keeps its frozen netlist and DEF.
+Only the top's GDS is merged again with the new partition. At the ports only the meaning of bits
+changes: bit 31 of ``pk_data`` now marks an invalid pair where it was always
+0, and at the top the header word on ``res`` can now carry a set
+invalid-pair mask and void bit, which the frozen design never gave in
+practice. ``interface.rst`` gives both words with examples.
