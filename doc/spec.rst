@@ -287,22 +287,33 @@ Floorplan
 ---------
 
 The top is a rectangle W by H without its north-east quarter (x above W/2,
-y above H/2), where another team's corner-turn buffer sits. The eight banks
-form one column just west of x = W/2, running the full height, in four
-facing pairs whose 90 um pin channels open east and west. The north pairs
-hold banks 0, 1, 6 and 7, with 1 and 6 nearest the middle, and the south
-pairs hold banks 2 to 5. From the north the column reads 0, 7, 1, 6, 5,
-2, 4, 3, so that the pin channels lie between 0 and 7, 1 and 6, 5 and 2, and
-4 and 3. Partition 0 sits north-west and partition 1 south-west of the
-column, with a west channel between them and the column. Partitions 2 and 3
-sit side by side east of the column in the south half, mirrored about the
-vertical axis, so their pin groups face west. Partition 3 touches no bank:
-its streams run along a south strip under partition 2, kept clear of logic,
-and rise into its pins through the channel between partitions 2 and 3. Look
-input pins are on the notch's east-facing edge, with the detector and bank
-writer in the strip between them and the column. The fit, the register port
-and the result registers sit at the south end of the east channel, with the
-``res_`` and ``rp_`` pins on the south edge.
+y above H/2), where another team's corner-turn buffer sits. The four
+partitions stand two by two against the west edge, the eight banks form a
+block under the notch, and all of the top's logic lies in one strip between
+the two. The outline is W 2,942.88 x H 2,226.42 um.
+
+Partitions 0 and 1 form the north row, unmirrored, so that their pin groups
+sit at their south-east corners. Partitions 3 and 2 form the south row,
+mirrored about the horizontal axis, so that their pin groups sit at their
+north-east corners. Every pin group therefore faces the band between the
+rows, and the east column's pins also face the logic strip. The east-edge
+pins of the west column drop into the band through the gap between the
+columns.
+
+The bank block stands against the east and south edges, under the notch. It
+is two half columns of two facing pairs, so that each 90 um pin channel holds
+four bank edges and opens west into the logic strip. The south channel holds
+banks 3 and 2 (west half column) and 4 and 5 (east), which partitions 1, 2
+and 3 read, and the north channel banks 6 and 1 (west) and 7 and 0 (east),
+which partitions 0 and 1 read. Banks with two readers take the west half
+column, nearer the strip. The write bus crosses from one pin channel to the
+other through the gap between the half columns.
+
+Look input pins are on the notch's east-facing edge, at the north end of the
+logic strip, where the detector and bank writer are placed. The ``res_`` and
+``rp_`` pins are on the south edge below the strip, where the fit, the
+register file and the register port are placed. The test ports are on the
+south edge under partition 2.
 
 .. list-table:: Channels, sized from their wire counts
    :header-rows: 1
@@ -310,43 +321,219 @@ and the result registers sit at the south end of the east channel, with the
    * - Channel
      - Width
      - Carries
-   * - west channel
-     - 73 um
-     - the read feeds between the bank column and partitions 0 and 1, the
-       tree, hold cells and antenna diodes (one gcell over the 66 um that
-       136 wires need)
+   * - band between the partition rows
+     - 152.5 um
+     - 416 wires at its east end: the 148 pins of each west partition and
+       the 64 south-edge pins of each east partition, with their port
+       registers and queues
+   * - gap between the partition columns
+     - 56 um
+     - the 84 east-edge pins of each west partition
    * - pin channels
      - 90 um
-     - two 379-pin bank edges, the read registers and hold cells
-   * - south strip
-     - 52 um
-     - the 136 wires of partition 3's feed
-   * - between partitions 2 and 3
-     - 45 um
-     - the 84 stream wires that rise into partition 3
-   * - strip beside the notch
-     - 143.5 um
-     - the look input registers, the detector and the bank writer
+     - four 379-pin bank edges, entered from the west end only, with the
+       read registers, hold cells and ties
+   * - gap between the bank half columns
+     - 50 um
+     - the write bus from one pin channel to the other
+   * - logic strip
+     - 206 um north, 247 um south
+     - every other cell of the top
+
+A channel's width is its wire count with a fifth kept spare, at 3.2 tracks a
+micron upright (Metal2 and Metal4) and 3.7 across (Metal3 and Metal5) after
+the top's layer adjustments, plus one 7.2 um gcell at each macro edge. The
+two gaps are wider than that rule gave, because at 40 and 30 um they
+overflowed (``runs/top_floorplan_redesign.rst``).
 
 The master has its stream, peak and control pins in one group at its
-south-east corner, on the east edge and the east end of the south edge.
-Partitions route on Metal1 to Metal5 with a grid of Metal5 and TopMetal1
-straps, and their supply pins are the TopMetal1 straps. The top routes
-signals on Metal1 to Metal5, has TopMetal1 straps outside the partitions and
-TopMetal2 straps across the die, and joins each partition from TopMetal2. A
-bank blocks Metal1 to Metal4, so signals cross it only on Metal5, east to
-west, and run north to south only in the channels.
+south-east corner: 84 on the east edge and 64 on the east end of the south
+edge. Partitions route on Metal1 to Metal5 with a grid of Metal5 and
+TopMetal1 straps, and their supply pins are the TopMetal1 straps. The top
+routes signals on Metal1 to Metal5, has TopMetal1 straps outside the
+partitions and TopMetal2 straps across the die, and joins each partition
+from TopMetal2. A bank blocks Metal1 to Metal4, so signals cross it only on
+Metal5, east to west, and run north to south only in the gaps and the strip.
 
 Utilization is standard-cell area over the core area less the notch and
-every SRAM and partition footprint with its halo, 52% at both levels. Halos
-are 20 um at SRAM pin edges and 5 um elsewhere. The outlines that follow
-from the first synthesis are derived in ``runs/corr_outline_52.rst`` and
-``runs/top_floorplan.rst``: the partition is 588.0 x 1,020.6 um at 52.1%, and
-the top W 3,046.08 x H 2,207.52 um at 37.2%. H is set by the bank column and
-the south half, and W by the west partitions, the west channel, the column
-and the strip beside the notch. The top misses 52%, because the logic that
-must sit east of the column cannot be held at a routable density in a
-narrower die (``runs/top_floorplan_52.rst``).
+every SRAM and partition footprint with its halo. Halos are 20 um at SRAM
+pin edges and 5 um elsewhere. The partition is 588.0 x 1,020.6 um at 52.1%
+(``runs/corr_outline_52.rst``). The top's free area is 969,471 um2, and its
+cells fill 42.4% of it after global routing. The top misses 52%, and the
+budget below shows why.
+
+Floorplan budget
+~~~~~~~~~~~~~~~~
+
+The budget counts the top's cells by module from the routed top of
+``release_1``, 408,385 um2 in all. Registers keep their module's name, and
+every other cell is counted with the registers that it feeds.
+
+.. list-table:: Top cell area by module (release_1, routed)
+   :header-rows: 1
+
+   * - Module
+     - Area (um2)
+     - Placed by its data flow
+   * - register file
+     - 84,638
+     - beside the fit, which reads all 384 bits of the active pseudo-inverse
+   * - fit
+     - 83,415
+     - near the ``res_`` pins
+   * - read router
+     - 61,965
+     - between the bank mouths and the partitions' pins
+   * - detector, ingest, bank writer
+     - 80,460
+     - near the look pins
+   * - bank wrappers (read registers, ties)
+     - 33,788
+     - at the bank pins
+   * - pair scheduler
+     - 30,418
+     - where it reaches all four partitions
+   * - bank arbiters and request queues
+     - 13,735
+     - between the queues' partitions and the banks
+   * - register port front end
+     - 10,462
+     - near the ``rp_`` pins
+   * - tree, resets and the rest
+     - 9,504
+     - spread
+
+At 52% these cells need a free area of about 785,000 um2. In ``release_1``
+the east channel routed clean with 100 um windows at up to 0.79 cell
+density and 90% of all windows of the top under 0.71 (its final DEF, counted
+by cell area over row area). A logic area therefore closes at 0.72 on
+average, and a channel closes when its wires fit its width by the rule above
+and its cells fit the rest at that density. At 0.72 the 400,000 um2 of cells
+need 555,000 um2 of logic area, so channels without cells may take at most
+230,000 um2 of the 785,000.
+
+Four arrangements were weighed, and the two whose budgets came closest were
+placed and globally routed. The region study of ``runs/top_floorplan_52.rst``
+(the committed column with its logic fenced into placement regions) counts
+as the first attempt. It reached 43.6% placed, with 589 tracks of overflow.
+
+**A: the column kept, with the channels holding the logic that serves
+them.** The pair scheduler and the port registers of partitions 0 and 1 move
+into a widened west channel, those of partitions 2 and 3 into a widened
+stream channel, and the south strip is opened to cells. W follows from the
+east logic at 0.72.
+
+.. list-table:: Budget of A at W 2,975.04 x H 2,207.52 um
+   :header-rows: 1
+
+   * - Region
+     - Size (um2)
+     - Wires, width needed
+     - Cells by data flow (um2)
+     - Density
+   * - pin channels
+     - 4 x 50 x 685.5 = 137,100
+     - two 379-pin bank edges each
+     - bank wrappers, arbiters, queues: 47,500
+     - 0.35
+   * - west channel
+     - 109 x 2,150 = 234,000
+     - 136 read feeds, 66 um
+     - scheduler and ports of partitions 0 and 1: 55,000
+     - 0.55 beside the wires
+   * - stream channel
+     - 83 x 1,020 = 85,000
+     - 84 stream wires, 42 um
+     - ports of partitions 2 and 3: 25,000
+     - 0.60 beside the wires
+   * - south strip and the passage under the column
+     - 80,000
+     - 136 wires, 52 um
+     - none
+     - 0
+   * - strip beside the notch and east channel
+     - 373,500
+     - buses to the column
+     - fit, register file, register port, look path, resets: 268,400
+     - 0.72
+
+The channels without cells and the wire shares of the others come to about
+440,000 um2, so A closes only at about 42%. It placed at 39.7% and routed
+globally at 42.0%, with 1,956 tracks of overflow, 1,131 of them in the south
+strip, where the placer had put cells.
+
+**B: two half columns in the north-west quarter, the partitions in one row
+along the south.** The half columns are 1,391 um wide and the quarter 1,398.5
+um, so the pin channels can open only onto the die's west edge or the notch.
+The read data of eight streams has no path south to the partitions. B was not
+placed.
+
+**C: a partition of another shape.** A 1,160 x 520 um partition with its
+pins on its west edge stacks in pairs in the north-west and south-east
+quarters, with the banks in the south-west quarter. The two logic areas then
+meet only through an 18 um corridor at the inner corner, which the write bus
+and the streams of partitions 0 and 1 (about 500 wires, 190 um) would have
+to pass. It would also reopen the partition's sign-off and the base of its
+ECO. C was not placed.
+
+**D: the banks under the notch, the partitions two by two, one logic
+strip.** This is the adopted floorplan. Every pin group faces the band or the
+strip, the pin channels open straight into the strip, and no channel is kept
+clear of cells.
+
+.. list-table:: Budget of D at W 2,942.88 x H 2,226.42 um
+   :header-rows: 1
+
+   * - Region
+     - Size (um2)
+     - Wires, width needed
+     - Cells by data flow (um2)
+     - Density
+   * - pin channels
+     - 2 x 50 x 1,421 = 142,100
+     - four 379-pin edges each, about 230 wires at the west mouth
+     - bank wrappers, arbiters, queues: 47,500
+     - 0.33
+   * - gap between the bank half columns
+     - 40 x 1,079 = 43,200
+     - write bus, about 50 wires, 33 um
+     - none
+     - 0
+   * - band
+     - 142.5 x 1,232 = 175,600
+     - 416 wires, 149 um
+     - ports and queues of the west partitions: 25,000
+     - 0.14
+   * - gap between the partition columns
+     - 46 x 2,061 = 94,800
+     - 84 wires, 46 um
+     - none
+     - 0
+   * - logic strip, north and south
+     - 206 x 1,103 + 247 x 1,103 = 499,700
+     - buses from the bank mouths and to the pins
+     - fit, register file, register port, look path, read router,
+       scheduler, resets: 336,000
+     - 0.67
+
+The channels without cells and the wire shares come to about 350,000 um2,
+so D closes near 45%. The first placement of D (W 2,886.72 um, gaps of 40
+and 10 um) routed globally at 46.1% with 709 tracks of overflow, most of it
+where the write bus and the read data of the north channel crossed the
+half columns and the top of the bank block. With the gaps at 40 and 30 um
+and region adjustments in the pin channels it reached 45.3% with 881 tracks
+over the adjusted capacity, in the two gaps. The gaps at 56 and 50 um give
+42.4% with 189 tracks over the adjusted capacity, all on edges that still
+have free tracks, and this version routes clean.
+
+At 52% D would need W = 2,828 um, where the bank block only just fits, and
+its strip would hold the same logic at 0.85. The largest free areas left
+without cells are the gap between the partition columns and the wire share
+of the band. A partition with all of its pins on the east end of its south
+edge would close the gap to a plain 10 um and bring D to about 47%, but it
+changes the partition's pins after RTL freeze and reopens its sign-off and
+its ECO, so it was not run. The utilization and die-area rows in
+``signoff/pending`` give the adopted figure.
 
 Static IR drop
 ~~~~~~~~~~~~~~

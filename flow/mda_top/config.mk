@@ -35,12 +35,14 @@ export SYNTH_BLACKBOXES = mda_corr
 
 # Floorplan
 # An L: the rectangle W x H without its north-east quarter, where the
-# neighbouring corner-turn buffer sits. H is set by the bank column and W by
-# the west partitions, the column and the detector strip (runs/top_floorplan.rst),
-# here with the 588 um partition (runs/top_floorplan_52.rst).
+# neighbouring corner-turn buffer sits. The partitions stand two by two against
+# the west edge and the bank block under the notch, with one logic strip
+# between them. H is set by the two partition rows and the band between them,
+# and W by the bank block, the strip and the partitions (doc/spec.rst,
+# section Floorplan; runs/top_floorplan_redesign.rst).
 # The core keeps the same margin from every edge, the notch's included.
-DIE_WIDTH = 3046.08
-DIE_HEIGHT = 2207.52
+DIE_WIDTH = 2942.88
+DIE_HEIGHT = 2226.42
 CORE_MARGIN_X = 11.52
 CORE_MARGIN_Y = 11.34
 export DIE_AREA = $(shell awk 'BEGIN { w = $(DIE_WIDTH); h = $(DIE_HEIGHT); \

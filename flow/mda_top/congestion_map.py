@@ -127,20 +127,27 @@ for row in reversed(range(rows)):
 # name, banks by master
 def regions():
     parts = [boxes[name] for name in ("u_corr0", "u_corr1", "u_corr2", "u_corr3")]
-    banks = sorted((box[:4] for box in macros if box[4]), key=lambda box: box[1])
-    column_xl = min(box[0] for box in banks)
-    column_xh = max(box[2] for box in banks)
-    found = [("west channel", (max(parts[0][2], parts[1][2]), parts[1][1], column_xl, parts[0][3]))]
+    banks = sorted((box[:4] for box in macros if box[4]), key=lambda box: (box[1], box[0]))
+    part_west = min(box[2] for box in parts)
+    part_east = max(box[2] for box in parts)
+    part_gap_end = min(box[0] for box in parts if box[0] > part_west)
+    band = (0.0, max(box[3] for box in parts if box[1] < height / 4), part_east,
+            min(box[1] for box in parts if box[1] > height / 4))
+    block_xl = min(box[0] for box in banks)
+    block_xh = max(box[2] for box in banks)
+    block_yh = max(box[3] for box in banks)
+    half_gap = (max(box[2] for box in banks if box[0] == block_xl), min(box[0] for box in banks if box[0] > block_xl))
+    found = [("band", band), ("column gap", (part_west, 0.0, part_gap_end, height))]
+    found.append(("strip, north", (part_east, height / 2, width / 2, height)))
+    found.append(("strip, south", (part_east, 0.0, block_xl, height / 2)))
+    levels = sorted({box[1] for box in banks} | {box[3] for box in banks})
     channel = 0
-    for lower, upper in zip(banks, banks[1:]):
-        if upper[1] - lower[3] > 50.0:
+    for low, high in zip(levels, levels[1:]):
+        if high - low > 50.0 and not any(box[1] <= low and box[3] >= high for box in banks):
             channel += 1
-            found.append((f"pin channel {channel}", (column_xl, lower[3], column_xh, upper[1])))
-    west, east = sorted((parts[2], parts[3]))
-    found.append(("south strip", (west[0], 0.0, width, west[1])))
-    found.append(("stream channel", (west[2], west[1], east[0], west[3])))
-    found.append(("east channel", (column_xh, 0.0, west[0], height / 2)))
-    found.append(("detector strip", (column_xh, height / 2, width / 2, height)))
+            found.append((f"pin channel {channel}", (block_xl, low, block_xh, high)))
+    found.append(("bank gap", (half_gap[0], 0.0, half_gap[1], block_yh)))
+    found.append(("above the banks", (block_xl, block_yh, width, height / 2)))
     return found
 
 

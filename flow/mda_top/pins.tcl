@@ -40,19 +40,21 @@ foreach name [::ports_in_order {clk rst_n lk_valid lk_ready lk_side* lk_data*}] 
 }
 
 # Results and register port
-# On the south edge of the east channel, between the bank column and
-# partition 2, on Metal2, as far apart as that width allows but at least two
-# tracks.
+# On the south edge of the logic strip, between the partitions and the bank
+# block, on Metal2, as far apart as that width allows but at least two tracks.
 set south_ports [::ports_in_order {res_valid res_ready res_data* rp_clk rp_rst_n rp_req rp_we rp_ack rp_addr* rp_wdata* rp_rdata*}]
-set column_east 0
+set part_east 0
+set bank_west [$die xMax]
 foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
-    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  set master [[$inst getMaster] getName]
+  if {$master eq "mda_corr"} {
+    set part_east [expr {max($part_east, [[$inst getBBox] xMax])}]
+  } elseif {[string match RM_IHPSG13_2P_* $master]} {
+    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
   }
 }
-set xl [expr {$column_east / double($dbu) + 5.0}]
-set part2 [[$block findInst u_corr2] getBBox]
-set xh [expr {[$part2 xMin] / double($dbu) - 5.0}]
+set xl [expr {$part_east / double($dbu) + 5.0}]
+set xh [expr {$bank_west / double($dbu) - 5.0}]
 set pitch [expr {0.48 * floor(($xh - $xl) / [llength $south_ports] / 0.48)}]
 if {$pitch < 0.96} {
   error "[llength $south_ports] south pins do not fit in [expr {$xh - $xl}] um"
@@ -65,10 +67,10 @@ foreach name $south_ports {
 }
 
 # Test ports
-# On the south edge under partition 1's pin group, on Metal2, four tracks apart.
+# On the south edge under partition 2's east end, on Metal2, four tracks apart.
 set test_ports [::ports_in_order {scan_mode scan_en scan_in* scan_out*}]
-set part1 [[$block findInst u_corr1] getBBox]
-set x [expr {0.48 * floor(([$part1 xMax] / double($dbu) - 40.0) / 0.48)}]
+set part2 [[$block findInst u_corr2] getBBox]
+set x [expr {0.48 * floor(([$part2 xMax] / double($dbu) - 40.0) / 0.48)}]
 foreach name $test_ports {
   place_pin -pin_name $name -layer Metal2 -location [list $x 0.5] -pin_size {0.2 1.0}
   set x [expr {$x - 4 * 0.48}]

@@ -38,29 +38,7 @@ foreach part [$block getInsts] {
 puts "antenna diodes at the partitions' edges: [llength $diodes]"
 global_connect
 
-# Partition 3's pins face the south strip and the stream channel, which are
-# kept clear of other cells. Their blockages are lifted while the diodes
-# alone are legalized, and the diodes are then locked where they stand.
-set lifted {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    continue
-  }
-  set box [$blockage getBBox]
-  set halo 0
-  foreach inst [$block getInsts] {
-    set macro [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$macro xMin] >= [$box xMin] && [$macro xMax] <= [$box xMax]
-        && [$macro yMin] >= [$box yMin] && [$macro yMax] <= [$box yMax]} {
-      set halo 1
-      break
-    }
-  }
-  if {!$halo} {
-    lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-  }
-}
+# The diodes alone are legalized, and then locked where they stand.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getMaster] ne $diode} {
@@ -75,43 +53,23 @@ foreach inst $held {
 foreach inst $diodes {
   $inst setPlacementStatus LOCKED
 }
-
-# The lifted blockages come back in bands, with a hole for each diode, so
-# that no fixed cell lies under a blockage.
-foreach box $lifted {
-  lassign $box xl yl xh yh
-  set holes {}
-  set edges [list $yl $yh]
-  foreach inst $diodes {
-    set cell [$inst getBBox]
-    if {[$cell xMin] < $xh && [$cell xMax] > $xl && [$cell yMin] < $yh && [$cell yMax] > $yl} {
-      lappend holes [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-      lappend edges [expr {max([$cell yMin], $yl)}] [expr {min([$cell yMax], $yh)}]
-    }
-  }
-  set edges [lsort -integer -unique $edges]
-  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
-    set x $xl
-    foreach hole [lsort -integer -index 0 $holes] {
-      lassign $hole hole_xl hole_yl hole_xh hole_yh
-      if {$hole_yl >= $high || $hole_yh <= $low} {
-        continue
-      }
-      if {$hole_xl > $x} {
-        odb::dbBlockage_create $block $x $low $hole_xl $high
-      }
-      set x [expr {max($x, $hole_xh)}]
-    }
-    if {$x < $xh} {
-      odb::dbBlockage_create $block $x $low $xh $high
-    }
-  }
-}
 check_placement -verbose
 
-# The top's rows are sparse beside the partitions' logic, and its wires are
-# long buses through the channels and the south strip, which holds no cells.
-# Metal2 and Metal3 therefore keep less in reserve for pin access here.
+# The top's rows are sparse outside the logic strip, and its wires are long
+# buses through the band, the gaps and the pin channels. Metal2 and Metal3
+# therefore keep less in reserve for pin access here.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Each pin channel serves four banks from its west end only, so Metal3 keeps
+# nothing back there. The channels hold only the read registers, hold cells
+# and ties.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 90.0}]] -layer Metal3 -adjustment 0.0
+  }
+}

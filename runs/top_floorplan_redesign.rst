@@ -1,0 +1,205 @@
+Top floorplan redesign
+======================
+
+The region study of ``runs/top_floorplan_52.rst`` kept the bank column and
+fenced the top's logic into placement regions. Its best run placed at 43.6%
+and left 589 tracks of overflow. Its own arithmetic showed that the column
+arrangement cannot reach 52%, because about 440,000 um2 of the free area lie
+in channels that carry wires and hold few cells. We weighed four other
+arrangements in ``doc/spec.rst`` (section Floorplan budget), and placed and
+globally routed the two whose budgets came closest. The second, with the
+banks under the notch, was adopted and routed.
+
+Every run below took the top's netlist of ``release_1`` and the partition's
+views of that build, and ran the flow to global routing on 4 threads. D3 is
+the floorplan committed with this record (``flow/mda_top/macros.tcl``,
+``pins.tcl`` and ``pre_global_route.tcl``). The other runs differ from it as
+listed. Utilization is ``scripts/utilization.py`` on the placed and the
+globally routed DEF, and overflow is the router's count of tracks over the
+adjusted capacity.
+
+A: the column kept, channels holding logic
+------------------------------------------
+
+The column arrangement of ``release_1`` with three changes: the west channel
+widened from 73 to 119 um for the pair scheduler and the port registers of
+partitions 0 and 1, the stream channel widened from 45 to 93 um for those of
+partitions 2 and 3, and the blockages that kept the south strip, the stream
+channel and the pin channels' mouths clear taken out. W = 2,975.04 um follows
+from the east logic at 0.72.
+
+It placed at 39.7% with +0.870 ns and routed globally at 42.0% with +0.931 ns,
+and left 1,956 tracks of overflow::
+
+    Total          1412378        276993           19.61%             9 /  5 / 1956
+    Tightest area (1785.6, 57.6) (1814.4, 86.4) um: 137% of what detailed routing can fill
+
+1,131 tracks lie in the south strip under partition 2. With the strip open,
+the placer put the port registers of partitions 2 and 3 into it, right where
+the 136 wires of partition 3's feed run. A can only close at about 42%
+(``doc/spec.rst``), so it was not taken further.
+
+.. image:: mda_top_placement_A.png
+
+.. image:: mda_top_congestion_A.png
+
+D: banks under the notch
+------------------------
+
+The four partitions stand two by two against the west edge, the north row
+unmirrored and the south row mirrored about the horizontal axis, so that
+every pin group faces the band between the rows. The eight banks form a
+block of two half columns under the notch, with both pin channels opening
+west into one logic strip between the partitions and the banks. H is set by
+the two partition rows and the band, and W by the partitions, the strip and
+the bank block.
+
+The first run (W 2,886.72, H 2,226.42 um, a 40 um gap between the partition
+columns and 10 um between the bank half columns) placed at 44.5% with
++0.400 ns and routed globally at 46.1% with +0.879 ns, with 709 tracks of
+overflow. Most of it lay where the bank block meets the strip: 363 tracks
+over the top of the north pair and 132 in the 10 um between the half
+columns. The nets there were the banks' read data and addresses
+(``u_bank6.rd_data``, ``g_bank[1].u_arbiter.rd_addr``) and the write bus
+(``u_detector.det_bin``, ``u_bank_writer.wr_addr``). Each pin channel serves
+four banks from its west end only, about 230 wires at its mouth, so the
+router had spilled over the banks on Metal5 and down between the half
+columns. A further 57 tracks lay in the gap between the partition columns,
+where the east-edge pins of partitions 0 and 3 drop into the band.
+
+D2 widened the gap between the half columns to 30 um for the write bus, kept
+global placement off the pin channels' mouths with soft blockages, and let
+Metal3 keep nothing back in the pin channels, which hold only the read
+registers, hold cells and ties. W became 2,906.88 um. It placed at 42.8% and
+routed globally at 45.3% with +0.708 ns. The overflow over the top of the
+bank block fell from 363 to 104 tracks, but 881 tracks remained over the
+adjusted capacity, now 460 in the gap between the half columns and 201 in the
+gap between the partition columns::
+
+    Total          1356279        269937           19.90%             5 /  8 / 881
+    601 gcell edges exceed the adjusted capacity by 881 tracks; all have free tracks.
+
+D3 sized both gaps from their wire counts by the channel rule, 56 um for the
+84 pins of each west partition and 50 um for the write bus, with W = 2,942.88
+um. It placed at 40.1% with +0.508 ns and routed globally at 42.4% with
++1.054 ns and 189 tracks over the adjusted capacity, all on edges with free
+tracks::
+
+    Total          1361992        265279           19.48%             5 /  5 / 189
+    150 gcell edges exceed the adjusted capacity by 185 tracks; all have free tracks.
+
+Detailed routing finished with no violation and no antenna fault. At the
+routed stage the flow's own timing gave +1.052 ns of setup at the slow corner
+and +0.077 ns of hold at the fast one. D3 is the adopted floorplan.
+
+.. image:: mda_top_placement_D3.png
+
+.. image:: mda_top_congestion_D3.png
+
+The congestion pictures use the colours of ``runs/top_placed.rst``. Those of
+D and D2 are ``mda_top_congestion_D.png`` and ``mda_top_congestion_D2.png``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - D
+     - D2
+     - D3 (adopted)
+   * - W x H (um)
+     - 2,975.04 x 2,207.52
+     - 2,886.72 x 2,226.42
+     - 2,906.88 x 2,226.42
+     - 2,942.88 x 2,226.42
+   * - die area (um2)
+     - 6,567,460
+     - 6,427,051
+     - 6,471,936
+     - 6,552,087
+   * - utilization, placed
+     - 39.7%
+     - 44.5%
+     - 42.8%
+     - 40.1%
+   * - utilization, global route
+     - 42.0%
+     - 46.1%
+     - 45.3%
+     - 42.4%
+   * - setup WNS, slow, placed
+     - +0.870 ns
+     - +0.400 ns
+     - +0.628 ns
+     - +0.508 ns
+   * - setup WNS, slow, global route
+     - +0.931 ns
+     - +0.879 ns
+     - +0.708 ns
+     - +1.054 ns
+   * - worst hold, fast, placed
+     - -0.199 ns
+     - -0.214 ns
+     - -0.195 ns
+     - -0.202 ns
+   * - global route overflow (tracks)
+     - 1,956
+     - 709
+     - 881
+     - 189
+
+Overflow of D by region, from ``flow/mda_top/congestion_map.py`` (the
+router's overflowing gcells counted by their centres):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - D
+     - D2
+     - D3
+   * - band
+     - 1
+     - 16
+     - 0
+   * - gap between the partition columns
+     - 57
+     - 201
+     - 66
+   * - logic strip, north and south
+     - 0, 47
+     - 0, 31
+     - 0, 13
+   * - pin channels, south and north
+     - 0, 0
+     - 8, 2
+     - 0, 0
+   * - gap between the bank half columns
+     - 132
+     - 460
+     - 0
+   * - over and above the bank block
+     - 363
+     - 104
+     - 86
+
+Cells by region in D3's global route (cell area over row area): the south
+strip 0.66, the north strip 0.42, the band 0.42, the pin channels and the
+rows beside the banks 0.22, the gap between the partition columns 0.11 and
+the gap between the half columns 0.09.
+
+52% is missed with every arrangement. D3 is 9.6 points below it and 5.2
+points above ``release_1``, and its die is 6,552,087 um2 against the goal of
+6,280,000.
+
+What failed or was not run
+--------------------------
+
+- B and C were weighed in the budget and not placed.
+- The top's netlist in these runs is that of ``release_1``. The repair step
+  of the clock tree stage already used the common repair hook with its SRAM
+  hold margin.
+- A, D and D2 were taken only to global routing.
