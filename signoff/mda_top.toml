@@ -104,45 +104,48 @@ reason = "held stable while the level that goes with them is high, and captured 
 
 # Supply
 # Fed where the TopMetal2 straps meet the die's edges: the west edge, the east
-# edge of the south half and the notch's east-facing edge.
+# edge of the south half and the notch's east-facing edge. The points are
+# written by scripts/power_sources.py from the routed DEF.
 [power]
 sources.VDD = [
-  ["TopMetal2", 1.0, 98.76], ["TopMetal2", 1.0, 158.76], ["TopMetal2", 1.0, 218.76], ["TopMetal2", 1.0, 278.76],
-  ["TopMetal2", 1.0, 338.76], ["TopMetal2", 1.0, 398.76], ["TopMetal2", 1.0, 458.76], ["TopMetal2", 1.0, 518.76],
-  ["TopMetal2", 1.0, 578.76], ["TopMetal2", 1.0, 638.76], ["TopMetal2", 1.0, 698.76], ["TopMetal2", 1.0, 758.76],
-  ["TopMetal2", 1.0, 818.76], ["TopMetal2", 1.0, 878.76], ["TopMetal2", 1.0, 938.76], ["TopMetal2", 1.0, 998.76],
-  ["TopMetal2", 1.0, 1058.76], ["TopMetal2", 1.0, 1118.76], ["TopMetal2", 1.0, 1178.76], ["TopMetal2", 1.0, 1238.76],
-  ["TopMetal2", 1.0, 1298.76], ["TopMetal2", 1.0, 1358.76], ["TopMetal2", 1.0, 1418.76], ["TopMetal2", 1.0, 1478.76],
-  ["TopMetal2", 1.0, 1538.76], ["TopMetal2", 1.0, 1598.76], ["TopMetal2", 1.0, 1658.76], ["TopMetal2", 1.0, 1718.76],
-  ["TopMetal2", 1.0, 1778.76], ["TopMetal2", 1.0, 1838.76], ["TopMetal2", 1.0, 1898.76], ["TopMetal2", 1.0, 1958.76],
-  ["TopMetal2", 1.0, 2018.76], ["TopMetal2", 1.0, 2078.76], ["TopMetal2", 1.0, 2138.76], ["TopMetal2", 1520.04, 1118.76],
-  ["TopMetal2", 1520.04, 1178.76], ["TopMetal2", 1520.04, 1238.76], ["TopMetal2", 1520.04, 1298.76], ["TopMetal2", 1520.04, 1358.76],
-  ["TopMetal2", 1520.04, 1418.76], ["TopMetal2", 1520.04, 1478.76], ["TopMetal2", 1520.04, 1538.76], ["TopMetal2", 1520.04, 1598.76],
-  ["TopMetal2", 1520.04, 1658.76], ["TopMetal2", 1520.04, 1718.76], ["TopMetal2", 1520.04, 1778.76], ["TopMetal2", 1520.04, 1838.76],
-  ["TopMetal2", 1520.04, 1898.76], ["TopMetal2", 1520.04, 1958.76], ["TopMetal2", 1520.04, 2018.76], ["TopMetal2", 1520.04, 2078.76],
-  ["TopMetal2", 1520.04, 2138.76], ["TopMetal2", 3045.08, 98.76], ["TopMetal2", 3045.08, 158.76], ["TopMetal2", 3045.08, 218.76],
-  ["TopMetal2", 3045.08, 278.76], ["TopMetal2", 3045.08, 338.76], ["TopMetal2", 3045.08, 398.76], ["TopMetal2", 3045.08, 458.76],
-  ["TopMetal2", 3045.08, 518.76], ["TopMetal2", 3045.08, 578.76], ["TopMetal2", 3045.08, 638.76], ["TopMetal2", 3045.08, 698.76],
-  ["TopMetal2", 3045.08, 758.76], ["TopMetal2", 3045.08, 818.76], ["TopMetal2", 3045.08, 878.76], ["TopMetal2", 3045.08, 938.76],
-  ["TopMetal2", 3045.08, 998.76], ["TopMetal2", 3045.08, 1058.76],
+  ["TopMetal2", 1.0, 48.21], ["TopMetal2", 1.0, 108.21], ["TopMetal2", 1.0, 168.21], ["TopMetal2", 1.0, 228.21],
+  ["TopMetal2", 1.0, 288.21], ["TopMetal2", 1.0, 348.21], ["TopMetal2", 1.0, 408.21], ["TopMetal2", 1.0, 468.21],
+  ["TopMetal2", 1.0, 528.21], ["TopMetal2", 1.0, 588.21], ["TopMetal2", 1.0, 648.21], ["TopMetal2", 1.0, 708.21],
+  ["TopMetal2", 1.0, 768.21], ["TopMetal2", 1.0, 828.21], ["TopMetal2", 1.0, 888.21], ["TopMetal2", 1.0, 948.21],
+  ["TopMetal2", 1.0, 1008.21], ["TopMetal2", 1.0, 1068.21], ["TopMetal2", 1.0, 1128.21], ["TopMetal2", 1.0, 1188.21],
+  ["TopMetal2", 1.0, 1248.21], ["TopMetal2", 1.0, 1308.21], ["TopMetal2", 1.0, 1368.21], ["TopMetal2", 1.0, 1428.21],
+  ["TopMetal2", 1.0, 1488.21], ["TopMetal2", 1.0, 1548.21], ["TopMetal2", 1.0, 1608.21], ["TopMetal2", 1.0, 1668.21],
+  ["TopMetal2", 1.0, 1728.21], ["TopMetal2", 1.0, 1788.21], ["TopMetal2", 1.0, 1848.21], ["TopMetal2", 1.0, 1908.21],
+  ["TopMetal2", 1.0, 1968.21], ["TopMetal2", 1.0, 2028.21], ["TopMetal2", 1.0, 2088.21], ["TopMetal2", 1.0, 2148.21],
+  ["TopMetal2", 1.0, 2208.21], ["TopMetal2", 1468.44, 1128.21], ["TopMetal2", 1468.44, 1188.21], ["TopMetal2", 1468.44, 1248.21],
+  ["TopMetal2", 1468.44, 1308.21], ["TopMetal2", 1468.44, 1368.21], ["TopMetal2", 1468.44, 1428.21], ["TopMetal2", 1468.44, 1488.21],
+  ["TopMetal2", 1468.44, 1548.21], ["TopMetal2", 1468.44, 1608.21], ["TopMetal2", 1468.44, 1668.21], ["TopMetal2", 1468.44, 1728.21],
+  ["TopMetal2", 1468.44, 1788.21], ["TopMetal2", 1468.44, 1848.21], ["TopMetal2", 1468.44, 1908.21], ["TopMetal2", 1468.44, 1968.21],
+  ["TopMetal2", 1468.44, 2028.21], ["TopMetal2", 1468.44, 2088.21], ["TopMetal2", 1468.44, 2148.21], ["TopMetal2", 1468.44, 2208.21],
+  ["TopMetal2", 2941.88, 48.21], ["TopMetal2", 2941.88, 108.21], ["TopMetal2", 2941.88, 168.21], ["TopMetal2", 2941.88, 228.21],
+  ["TopMetal2", 2941.88, 288.21], ["TopMetal2", 2941.88, 348.21], ["TopMetal2", 2941.88, 408.21], ["TopMetal2", 2941.88, 468.21],
+  ["TopMetal2", 2941.88, 528.21], ["TopMetal2", 2941.88, 588.21], ["TopMetal2", 2941.88, 648.21], ["TopMetal2", 2941.88, 708.21],
+  ["TopMetal2", 2941.88, 768.21], ["TopMetal2", 2941.88, 828.21], ["TopMetal2", 2941.88, 888.21], ["TopMetal2", 2941.88, 948.21],
+  ["TopMetal2", 2941.88, 1008.21], ["TopMetal2", 2941.88, 1068.21],
 ]
 sources.VSS = [
-  ["TopMetal2", 1.0, 68.76], ["TopMetal2", 1.0, 128.76], ["TopMetal2", 1.0, 188.76], ["TopMetal2", 1.0, 248.76],
-  ["TopMetal2", 1.0, 308.76], ["TopMetal2", 1.0, 368.76], ["TopMetal2", 1.0, 428.76], ["TopMetal2", 1.0, 488.76],
-  ["TopMetal2", 1.0, 548.76], ["TopMetal2", 1.0, 608.76], ["TopMetal2", 1.0, 668.76], ["TopMetal2", 1.0, 728.76],
-  ["TopMetal2", 1.0, 788.76], ["TopMetal2", 1.0, 848.76], ["TopMetal2", 1.0, 908.76], ["TopMetal2", 1.0, 968.76],
-  ["TopMetal2", 1.0, 1028.76], ["TopMetal2", 1.0, 1088.76], ["TopMetal2", 1.0, 1148.76], ["TopMetal2", 1.0, 1208.76],
-  ["TopMetal2", 1.0, 1268.76], ["TopMetal2", 1.0, 1328.76], ["TopMetal2", 1.0, 1388.76], ["TopMetal2", 1.0, 1448.76],
-  ["TopMetal2", 1.0, 1508.76], ["TopMetal2", 1.0, 1568.76], ["TopMetal2", 1.0, 1628.76], ["TopMetal2", 1.0, 1688.76],
-  ["TopMetal2", 1.0, 1748.76], ["TopMetal2", 1.0, 1808.76], ["TopMetal2", 1.0, 1868.76], ["TopMetal2", 1.0, 1928.76],
-  ["TopMetal2", 1.0, 1988.76], ["TopMetal2", 1.0, 2048.76], ["TopMetal2", 1.0, 2108.76], ["TopMetal2", 1.0, 2168.76],
-  ["TopMetal2", 1520.04, 1148.76], ["TopMetal2", 1520.04, 1208.76], ["TopMetal2", 1520.04, 1268.76], ["TopMetal2", 1520.04, 1328.76],
-  ["TopMetal2", 1520.04, 1388.76], ["TopMetal2", 1520.04, 1448.76], ["TopMetal2", 1520.04, 1508.76], ["TopMetal2", 1520.04, 1568.76],
-  ["TopMetal2", 1520.04, 1628.76], ["TopMetal2", 1520.04, 1688.76], ["TopMetal2", 1520.04, 1748.76], ["TopMetal2", 1520.04, 1808.76],
-  ["TopMetal2", 1520.04, 1868.76], ["TopMetal2", 1520.04, 1928.76], ["TopMetal2", 1520.04, 1988.76], ["TopMetal2", 1520.04, 2048.76],
-  ["TopMetal2", 1520.04, 2108.76], ["TopMetal2", 1520.04, 2168.76], ["TopMetal2", 3045.08, 68.76], ["TopMetal2", 3045.08, 128.76],
-  ["TopMetal2", 3045.08, 188.76], ["TopMetal2", 3045.08, 248.76], ["TopMetal2", 3045.08, 308.76], ["TopMetal2", 3045.08, 368.76],
-  ["TopMetal2", 3045.08, 428.76], ["TopMetal2", 3045.08, 488.76], ["TopMetal2", 3045.08, 548.76], ["TopMetal2", 3045.08, 608.76],
-  ["TopMetal2", 3045.08, 668.76], ["TopMetal2", 3045.08, 728.76], ["TopMetal2", 3045.08, 788.76], ["TopMetal2", 3045.08, 848.76],
-  ["TopMetal2", 3045.08, 908.76], ["TopMetal2", 3045.08, 968.76], ["TopMetal2", 3045.08, 1028.76], ["TopMetal2", 3045.08, 1088.76],
+  ["TopMetal2", 1.0, 18.21], ["TopMetal2", 1.0, 78.21], ["TopMetal2", 1.0, 138.21], ["TopMetal2", 1.0, 198.21],
+  ["TopMetal2", 1.0, 258.21], ["TopMetal2", 1.0, 318.21], ["TopMetal2", 1.0, 378.21], ["TopMetal2", 1.0, 438.21],
+  ["TopMetal2", 1.0, 498.21], ["TopMetal2", 1.0, 558.21], ["TopMetal2", 1.0, 618.21], ["TopMetal2", 1.0, 678.21],
+  ["TopMetal2", 1.0, 738.21], ["TopMetal2", 1.0, 798.21], ["TopMetal2", 1.0, 858.21], ["TopMetal2", 1.0, 918.21],
+  ["TopMetal2", 1.0, 978.21], ["TopMetal2", 1.0, 1038.21], ["TopMetal2", 1.0, 1098.21], ["TopMetal2", 1.0, 1158.21],
+  ["TopMetal2", 1.0, 1218.21], ["TopMetal2", 1.0, 1278.21], ["TopMetal2", 1.0, 1338.21], ["TopMetal2", 1.0, 1398.21],
+  ["TopMetal2", 1.0, 1458.21], ["TopMetal2", 1.0, 1518.21], ["TopMetal2", 1.0, 1578.21], ["TopMetal2", 1.0, 1638.21],
+  ["TopMetal2", 1.0, 1698.21], ["TopMetal2", 1.0, 1758.21], ["TopMetal2", 1.0, 1818.21], ["TopMetal2", 1.0, 1878.21],
+  ["TopMetal2", 1.0, 1938.21], ["TopMetal2", 1.0, 1998.21], ["TopMetal2", 1.0, 2058.21], ["TopMetal2", 1.0, 2118.21],
+  ["TopMetal2", 1.0, 2178.21], ["TopMetal2", 1468.44, 1158.21], ["TopMetal2", 1468.44, 1218.21], ["TopMetal2", 1468.44, 1278.21],
+  ["TopMetal2", 1468.44, 1338.21], ["TopMetal2", 1468.44, 1398.21], ["TopMetal2", 1468.44, 1458.21], ["TopMetal2", 1468.44, 1518.21],
+  ["TopMetal2", 1468.44, 1578.21], ["TopMetal2", 1468.44, 1638.21], ["TopMetal2", 1468.44, 1698.21], ["TopMetal2", 1468.44, 1758.21],
+  ["TopMetal2", 1468.44, 1818.21], ["TopMetal2", 1468.44, 1878.21], ["TopMetal2", 1468.44, 1938.21], ["TopMetal2", 1468.44, 1998.21],
+  ["TopMetal2", 1468.44, 2058.21], ["TopMetal2", 1468.44, 2118.21], ["TopMetal2", 1468.44, 2178.21], ["TopMetal2", 2941.88, 18.21],
+  ["TopMetal2", 2941.88, 78.21], ["TopMetal2", 2941.88, 138.21], ["TopMetal2", 2941.88, 198.21], ["TopMetal2", 2941.88, 258.21],
+  ["TopMetal2", 2941.88, 318.21], ["TopMetal2", 2941.88, 378.21], ["TopMetal2", 2941.88, 438.21], ["TopMetal2", 2941.88, 498.21],
+  ["TopMetal2", 2941.88, 558.21], ["TopMetal2", 2941.88, 618.21], ["TopMetal2", 2941.88, 678.21], ["TopMetal2", 2941.88, 738.21],
+  ["TopMetal2", 2941.88, 798.21], ["TopMetal2", 2941.88, 858.21], ["TopMetal2", 2941.88, 918.21], ["TopMetal2", 2941.88, 978.21],
+  ["TopMetal2", 2941.88, 1038.21], ["TopMetal2", 2941.88, 1098.21],
 ]
