@@ -122,6 +122,27 @@ ci: place equiv early check-floorplan
 ci-corr: ci-mda_corr
 	@echo "partition CI passed"
 
+# Partition views
+# The top reads its partitions' views from synthesis on. Views and GDS that
+# lie in a level's own build folder and are missing are built by that level's
+# targets, so that a top target works from a clean checkout. Views elsewhere,
+# such as an ECO's, are left to the targets that make them.
+LEVELS = $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
+PARTITION_VIEWS = $(filter $(foreach level,$(LEVELS),$(PROJECT_ROOT)/build/$(level)/views/%), \
+  $(MACRO_LAYOUT_VIEWS) $(MACRO_TIMING_VIEWS))
+PARTITION_GDS = $(filter $(foreach level,$(LEVELS),$(PROJECT_ROOT)/build/$(level)/final.gds),$(MACRO_LAYOUT_GDS))
+partition_of = $(firstword $(subst /, ,$(patsubst $(PROJECT_ROOT)/build/%,%,$(1))))
+partition_make = $(call level_make,$(1)) B=build/$(1) LEVEL_BUILD=$(PROJECT_ROOT)/build/$(1)
+ifneq ($(PARTITION_VIEWS),)
+$(PARTITION_VIEWS) &:
+	+$(call partition_make,$(call partition_of,$(firstword $@))) views
+$(B)/synth.hash: | $(PARTITION_VIEWS)
+endif
+ifneq ($(PARTITION_GDS),)
+$(PARTITION_GDS):
+	+$(call partition_make,$(call partition_of,$@)) gds
+endif
+
 # Synthesis
 SYNTH_SOURCES = $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk
 $(B)/synth.hash: FORCE

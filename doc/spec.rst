@@ -196,6 +196,29 @@ about 0.5 ns ahead of the registers that drive them, and hold buffers in the
 pin channels cover the rest. ``A_DLY`` and ``B_DLY`` are tied high and the
 BIST pins are tied off inside the wrappers.
 
+Hold margin at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's hold tables make the requirement grow as the data edge sharpens.
+As the data edge goes from 192 ps to 8 ps, the address requirement rises
+from 0.30 to 0.39 ns at the fast corner (107 ps clock edge) and from 0.85 to
+1.02 ns at the slow corner (192 ps clock edge), and the data and control
+pins swing by about the same amount. Hold is repaired behind the tree on
+estimated wires, whose edges at the SRAM pins are slower than the routed
+ones, so the routed requirement can end up to that swing above the one that
+was repaired: 0.09 ns at the fast corner and 0.17 ns at the slow one. The
+SRAM model is also less certain than the cells'. Its fast tables are for
+a die at -55 C where the cells' are for -40 C, both macros share one set of
+address and control tables, and its checks get none of the 5% on-chip
+variation that the cells' delays get. We add 5% of the largest requirement
+for that, 0.02 ns at the fast corner and 0.05 ns at the slow one. The repair
+holds one margin at every corner, so we take the slow corner's sum, and
+every SRAM input is repaired 0.22 ns beyond the flow's general hold margin
+of 0.1 ns. The margin is a setting of the repair step only, and the
+sign-off constraints do not change. A rebuild with it lost up to 0.19 ns at
+the fast corner between the estimate and the routed layout, and every SRAM
+input kept +0.206 ns or more (``runs/sram_hold.rst``).
+
 Budgets
 -------
 

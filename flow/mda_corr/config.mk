@@ -52,9 +52,12 @@ export CTS_BUF_DISTANCE = 160
 export CTS_MAX_SKEW = 0.15
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mda_corr/sram_clock_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mda_corr/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/mda_corr.func.sdc
 export HOLD_SLACK_MARGIN = 0.1
+# SRAM inputs are repaired further still, for the swing of the SRAM's hold
+# tables with the edges that routing gives and for the model itself.
+export SRAM_HOLD_MARGIN = 0.22
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/pre_global_route.tcl

@@ -83,10 +83,16 @@ export CTS_BUF_DISTANCE = 160
 export CTS_MAX_SKEW = 0.15
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/sram_clock_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+# The chains are stitched after the flow buffers its ports, so the hook
+# buffers the port nets that still reach a cell other than a buffer.
+export BUFFER_BARE_PORTS = 1
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/mda_top.func.sdc
 # Hold into the banks' inputs needs margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
+# SRAM inputs are repaired further still, for the swing of the SRAM's hold
+# tables with the edges that routing gives and for the model itself.
+export SRAM_HOLD_MARGIN = 0.22
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl

@@ -1,4 +1,4 @@
-# Bank clocks, then timing repair on the built tree
+# SRAM clocks, then timing repair on the built tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -73,8 +73,8 @@ proc ::clock_arrival_at {pin} {
   return [get_property $found arrival_max_rise]
 }
 
-# Bank clocks ahead of their launching registers
-# A bank's input hold at the slow corner (about 1.0 to 1.1 ns at the tree's
+# SRAM clocks ahead of their launching registers
+# An SRAM's input hold at the slow corner (about 1.0 to 1.1 ns at the tree's
 # slew) is well over a register's clock to output. Each port clock is taken
 # from the tree 0.5 ns before the registers that drive that port, so that
 # fewer hold cells are needed, and the read path gains the same 0.5 ns.
@@ -82,13 +82,19 @@ set sram_lead 0.5
 set sram_lead_tolerance 0.1
 set max_clock_fanout 8
 set clock_net [[$block findBTerm clk] getNet]
+set srams {}
+set sram_ports {}
 foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
     continue
   }
+  lappend srams $sram
   set sram_name [$sram getName]
   foreach port {A B} {
     set clock_pin [$sram findITerm ${port}_CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
     if {[$clock_pin getNet] ne "NULL"} {
       error "$sram_name/${port}_CLK is already on [[$clock_pin getNet] getName]"
     }
@@ -104,7 +110,7 @@ foreach sram [$block getInsts] {
     set target [expr {$launch_mean - $sram_lead}]
 
     # Nearest tree net of the clock's sense that has room for one more load.
-    # The wire from a net high in the tree to the bank can be long, so a
+    # The wire from a net high in the tree to the SRAM can be long, so a
     # pin that lands late is tried again on an earlier net.
     set pin_x [lindex [$clock_pin getAvgXY] 1]
     set pin_y [lindex [$clock_pin getAvgXY] 2]
@@ -172,28 +178,51 @@ foreach sram [$block getInsts] {
     }
     puts [format "clock tree: %s/%s_CLK on %s with %d buffers, at %.3f ns, launch mean %.3f ns, lead %.3f ns" \
       $sram_name $port [$chosen getName] $added $arrival $launch_mean [expr {$launch_mean - $arrival}]]
+    lappend sram_ports $sram_name $port
+  }
+}
+
+# Outputs of kept registers
+# Port buffering skips a driver marked dont_touch, such as the peak finder's
+# mark register kept for the ECO, so such outputs get their buffer here, with
+# the mark lifted for the edit.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
+  if {[$driver isDoNotTouch] && ![get_property $cell is_buffer]} {
+    $driver setDoNotTouch 0
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_1 \
+      -buffer_name output_buffer -net_name output_net
+    $driver setDoNotTouch 1
+    puts "output buffer: [$port getName] behind [$driver getName]"
   }
 }
 
 # Port buffers
-# The chains are stitched after the flow buffers its ports, so the scan
+# Where the chains are stitched after the flow buffers its ports, the scan
 # inputs that lead straight to a first flop get their buffer here.
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set bare 0
-  foreach pin [$net getITerms] {
-    set cell [lindex [get_lib_cells -quiet */[[[$pin getInst] getMaster] getName]] 0]
-    if {$cell eq "" || ![get_property $cell is_buffer]} {
-      set bare 1
+if {[env_var_equals BUFFER_BARE_PORTS 1]} {
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
-  }
-  if {$bare} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_1 \
-      -buffer_name port_buffer -net_name port_net
-    puts "port buffer: [$port getName]"
+    set bare 0
+    foreach pin [$net getITerms] {
+      set cell [lindex [get_lib_cells -quiet */[[[$pin getInst] getMaster] getName]] 0]
+      if {$cell eq "" || ![get_property $cell is_buffer]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_1 \
+        -buffer_name port_buffer -net_name port_net
+      puts "port buffer: [$port getName]"
+    }
   }
 }
 
@@ -202,26 +231,71 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
+# Hold margin at the SRAM inputs
+# The SRAMs' hold requirement swings with the data and clock edges that
+# routing gives, so repair aims SRAM_HOLD_MARGIN further at every SRAM input.
+# The margin rides on the hold uncertainty of the SRAM clock pins, which
+# replaces the clock's own there, and it is lifted after the repair, so that
+# later stages and the saved SDC keep the constraints as written.
+proc ::hold_uncertainty_to {pin} {
+  with_output_to_variable text {
+    report_checks -path_delay min -to [get_pins $pin] -format full_clock -digits 4
+  }
+  if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $text -> uncertainty]} {
+    error "no hold check ends at $pin"
+  }
+  return $uncertainty
+}
+
+set sram_margin [expr {[env_var_exists_and_non_empty SRAM_HOLD_MARGIN] ? $::env(SRAM_HOLD_MARGIN) : 0}]
+set raised {}
+if {$sram_margin > 0} {
+  foreach {sram_name port} $sram_ports {
+    set clock_pin $sram_name/${port}_CLK
+    set probe "$sram_name/${port}_ADDR\[0\]"
+    set plain [::hold_uncertainty_to $probe]
+    set_clock_uncertainty -hold [expr {$plain + $sram_margin}] [get_pins $clock_pin]
+    if {abs([::hold_uncertainty_to $probe] - $plain - $sram_margin) > 0.0005} {
+      error "hold uncertainty at $probe did not rise by $sram_margin ns"
+    }
+    lappend raised $clock_pin $probe $plain
+  }
+  puts [format "hold margin: %.3f ns at %d SRAM clock pins" $sram_margin [expr {[llength $raised] / 3}]]
+}
+
 repair_timing_helper
+
+foreach {clock_pin probe plain} $raised {
+  unset_clock_uncertainty -hold [get_pins $clock_pin]
+  if {abs([::hold_uncertainty_to $probe] - $plain) > 0.0005} {
+    error "hold uncertainty at $probe stays raised after the repair"
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Partition clock pins against the top's registers
-set top_arrivals {}
-foreach item [::tree_nets $clock_net] {
-  foreach load [[lindex $item 0] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && ![[[$load getInst] getMaster] isBlock]} {
-      lappend top_arrivals [::clock_arrival_at [[$load getInst] getName]/CLK]
-    }
+# Hard partitions' clock pins against the level's own registers
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $srams $inst] < 0} {
+    lappend partitions $inst
   }
 }
-set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mda_corr"} {
+if {[llength $partitions]} {
+  set register_arrivals {}
+  foreach item [::tree_nets $clock_net] {
+    foreach load [[lindex $item 0] getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && ![[[$load getInst] getMaster] isBlock]} {
+        lappend register_arrivals [::clock_arrival_at [[$load getInst] getName]/CLK]
+      }
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  foreach inst $partitions {
     puts [format "clock tree: %s/clk at %.3f ns, mean of %d top registers %.3f ns" \
-      [$inst getName] [::clock_arrival_at [$inst getName]/clk] [llength $top_arrivals] $top_mean]
+      [$inst getName] [::clock_arrival_at [$inst getName]/clk] [llength $register_arrivals] $register_mean]
   }
 }
