@@ -236,6 +236,7 @@ picture-routed: runs/$(LEVEL)_routed.png
 
 # Clock tree, the SRAM clocks and timing repair against the tree
 CTS_SOURCES = $(B)/place.hash tools/tools.mk tools/backend.mk $(TIMING_SDC) $(PRE_CTS_TCL) $(POST_CTS_TCL) \
+  flow/common/reset_removal.tcl \
   $(MACRO_TIMING_VIEWS)
 $(B)/cts.hash: $(B)/place.hash FORCE
 	$(call stamp,$(CTS_SOURCES),Clock tree)

@@ -299,3 +299,8 @@ if {[llength $partitions]} {
       [$inst getName] [::clock_arrival_at [$inst getName]/clk] [llength $register_arrivals] $register_mean]
   }
 }
+
+# Reset removal, which the functional SDC leaves out
+if {[env_var_exists_and_non_empty RESET_REMOVAL_MARGIN]} {
+  source $::env(PROJECT_ROOT)/flow/common/reset_removal.tcl
+}

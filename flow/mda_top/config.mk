@@ -93,6 +93,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # SRAM inputs are repaired further still, for the swing of the SRAM's hold
 # tables with the edges that routing gives and for the model itself.
 export SRAM_HOLD_MARGIN = 0.22
+# In shift the reset ports reach their synchronizers' flops directly, where
+# removal is checked; the functional SDC holds those paths false for hold.
+export RESET_PORTS = rst_n rp_rst_n
+export RESET_SYNCHRONIZERS = u_core_reset u_port_reset
+export RESET_REMOVAL_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
