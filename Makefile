@@ -15,6 +15,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/flat.mk
+include eco/eco.mk
 CONFIG = flow/$(LEVEL)/config.mk
 -include $(CONFIG)
 
@@ -59,7 +60,7 @@ FORCE:
 .DEFAULT_GOAL := test
 CI_OUT = build/ci
 
-test: check-tools test-cases test-function bench-unit ci-corr
+test: check-tools test-cases test-function test-eco bench-unit ci-corr
 	$(MAKE) --no-print-directory synth-mda_top B=$(CI_OUT)/mda_top CORR_VIEWS=none
 	signoff run signoff/mda_top.toml --early $(CI_OUT)/mda_top/synth.v -j $(THREADS) --out $(CI_OUT)/mda_top.early
 	@echo "CI passed"

@@ -329,7 +329,7 @@ Peak word
    * - Bits
      - Field
    * - 31
-     - invalid mark, reserved and 0 in this version
+     - invalid mark
    * - 30:28
      - pair j (0 to 6)
    * - 27:25
@@ -338,6 +338,16 @@ Peak word
      - 0
    * - 15:0
      - shift, signed, 10 fractional bits
+
+In the frozen design bit 31 is 0 in every word. A peak at l = 63 of pair 1
+in range block 3 with a shift of exactly 31 bins gives 0x16007C00, and the
+fit counts it.
+
+After the invalid-mark ECO bit 31 is set when the end flag is set or when c
+is not negative (c >= 0), and the fit leaves the word out. The same peak then
+gives 0x96007C00. A row of zeros of pair 0 in range block 7 gives
+0x8E008000, since its peak is at l = 0 with c = 0. Inside the lag range c is
+always negative, so the end flag alone decides bit 31 in practice.
 
 Fit and result words
 --------------------

@@ -576,12 +576,37 @@ SRAMs, clock gates and synchronizers are instantiated through wrappers.
 Late change
 -----------
 
-After closure, bit 31 of a peak word will mark a pair invalid when its peak
-lies at either end of the lag range or when c is not negative. The fit
-already skips marked words. The frozen partition keeps bit 31 as a register
-with its input tied low, and registers an end flag and the sign of c. Both
-are loaded when the divide starts, before the peak word register loads, and
-held until then, so that bit 31 always takes its own word's marks. Synthesis
-keeps the three registers, and spare gates are placed beside
-``peak_finder``. The change then lands as an ECO on the partition master,
-with its outline and pins kept.
+After closure, systems asked each partition to mark a pair invalid when its
+peak lies at either end of the lag range or when c is not negative. The mark
+is bit 31 of the peak word, and the fit already leaves out every word with
+bit 31 set, so the top does not change.
+
+In the frozen partition bit 31 is a register (``pk_mark_q``) whose input is
+tied low, and every peak word leaves with bit 31 clear. The partition also
+registers the end flag (``peak_end_q``) and the sign of c (``curv_sign_q``).
+Both are loaded when the divide starts and held until the peak word register
+loads, so they always belong to the word being loaded, and an assertion in
+``peak_finder`` checks this. Synthesis keeps the three registers. No spare
+gates were placed in the frozen layout.
+
+The ECO loads ``pk_mark_q`` with ``peak_end_q | ~curv_sign_q`` on the same
+enable as the rest of the word, and removes the tied ``mark`` input of
+``peak_finder``. It lands on the partition master with its outline and pins
+kept, and its few new cells are placed beside ``peak_finder``. The RTL, model
+and bench changes stand as a patch in ``eco/``, which make applies to a copy
+of the sources (``eco/README.rst``).
+
+As an example, take a pair whose look b lies 45 bins after look a in range
+block 3. The correlation still rises at k = +31, so the peak is at l = 63 and
+the shift is 31 bins (0x7C00). For pair 1 the frozen design sends 0x16007C00,
+which the fit averages like any other word. After the ECO the word is
+0x96007C00, and the fit leaves it out. If it was the pair's only word in the
+frame, the pair takes a shift of 0 and its bit in the invalid-pair mask, and
+the header's void bit is set.
+
+Note that c can never be positive. The peak is the first maximum of its row,
+so inside the lag range ym < y0 and yp <= y0, which gives c <= ym - y0 < 0.
+At l = 0 the partition takes ym as 0, and c = yp - 2 y0 is 0 only when the
+row is all zeros, where the end flag is set as well. The sign term therefore
+never marks a word that the end flag leaves clear. It is kept because it is
+the rule that was asked for, and the bench covers c = 0 with a look of zeros.

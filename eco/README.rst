@@ -1,0 +1,60 @@
+Invalid-mark ECO
+================
+
+The partition marks a peak word invalid by setting its bit 31 when the peak
+lies at either end of the lag range or when the curvature c around it is not
+negative. The fit already leaves such words out. The frozen sources stay as
+they are, so that make still rebuilds the frozen design, and every change
+for the ECO is in ``invalid_mark.patch``, which make applies to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/corr/peak_finder.sv``
+     - ``pk_mark_q`` loads ``peak_end_q | ~curv_sign_q`` with ``pk_load``,
+       and the ``mark`` input is gone
+   * - ``rtl/corr/mda_corr.sv``
+     - the ``mark`` tie of ``u_peak`` is gone
+   * - ``model/mda_model.py``
+     - the same mark in bit 31 of every peak word
+   * - ``tb/mda_tb.sv``
+     - ``+cases=DIR`` names the folder of the case files (default
+       ``tests/cases``)
+   * - ``tests/cases/gen_cases.py``
+     - four new runs (``ends``, ``flat``, ``interleave``, ``void``), and the
+       pair taken from bits 30:28 alone where a case reads its words
+
+The new runs cover a peak at each end of the lag range and at lags 1 and 62
+next to them, rows of zeros (c = 0), marked and good words in turn on each
+partition of a four-look frame while its peak words wait behind a held
+result, frames in which every word is marked, and a five-look frame in which
+one pair is marked in every block. The generator asserts each word's mark,
+and that a fit which ignored the marks would give other result words.
+
+Applying it
+-----------
+
+``make eco-tree`` copies the tracked files of ``rtl/``, ``tb/``, ``model/``
+and ``tests/``, and ``doc/spec.rst``, into a new folder beside
+``build/eco/tree``, applies the patch there with ``patch -p1`` and
+regenerates the cases with the patched generator. Only then does the new
+folder replace the tree. The target fails if any hunk is rejected or applies
+only with an offset or fuzz, and the old tree then loses its stamp, so that
+``make test-eco`` fails too until the patch applies. The stamp is a hash of
+the patch and the copied files, so the tree is rebuilt only when one of them
+changes.
+
+``make test-eco`` builds the tree and runs the function checks of both
+levels on it, through ``signoff/mda_corr_eco.toml`` and
+``signoff/mda_top_eco.toml``, whose design files (``designs/*_eco.json``)
+point into the tree. Each bench run there gets ``+cases`` with the tree's
+case folder, since the bench runs from the repository root.
+
+To change the patch, edit a copy of the tree and write the patch again from
+the committed files, one file at a time::
+
+  cp -r build/eco/tree build/eco/edit
+  diff -u --label a/rtl/corr/peak_finder.sv --label b/rtl/corr/peak_finder.sv \
+    rtl/corr/peak_finder.sv build/eco/edit/rtl/corr/peak_finder.sv
