@@ -209,6 +209,7 @@ include tools/equiv.mk
 
 # Back end of a hardened level: clock tree, routing, GDS and views
 include tools/backend.mk
+include tools/eco.mk
 .PHONY: cts grt route gds views views-placed picture-routed signoff-level
 cts-%:
 	+$(call level_make,$*) cts
@@ -348,14 +349,24 @@ README_PICTURE_SOURCE ?= runs/mda_top_routed.png
 runs/readme_layout.png: $(README_PICTURE_SOURCE)
 	convert $< -resize 480x -colors 64 $@
 
+# The top's supply points for sign-off, written from its routed DEF, and the
+# check that the committed ones are those of the DEF just built
+.PHONY: power-sources check-power-sources
+power-sources: build/mda_top/final.def
+	python3 scripts/power_sources.py --def $< > signoff/mda_top.power.toml
+check-power-sources:
+	python3 scripts/power_sources.py --def build/mda_top/final.def | diff signoff/mda_top.power.toml - \
+	  || { echo "FAIL signoff/mda_top.power.toml is not that of build/mda_top/final.def (make power-sources)"; exit 1; }
+
 # Final floorplan check of a routed level
 check-final-%:
 	python3 scripts/check_floorplan.py --level $* --def build/$*/final.def --config flow/$*/config.mk --stage final
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks. Every step runs, and the target fails if any did.
-SIGNOFF_STEPS = signoff-mda_corr views-mda_corr signoff-mda_top flat-timing clock-report \
-  scan-shift-mda_corr scan-shift-mda_top xprop-mda_corr xprop-mda_top check-final-mda_corr check-final-mda_top
+SIGNOFF_STEPS = signoff-mda_corr views-mda_corr signoff-mda_top views-mda_top check-power-sources \
+  flat-timing clock-report scan-shift-mda_corr scan-shift-mda_top xprop-mda_corr xprop-mda_top \
+  check-final-mda_corr check-final-mda_top signoff-eco flat-timing-eco handoff
 .PHONY: signoff
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

@@ -46,3 +46,13 @@ release_1_top,2026-12-21,ef89a90,mda_top,sign-off (whole),0.979,0.000,0.015,0,0,
 release_1_flat,2026-12-21,ef89a90,mda_top + 4 x mda_corr,flat timing (routed),0.981,0.000,0.015,,,,,both modes at slow and fast pass (runs/release_1.rst)
 release_1_place_corr,2026-12-21,ef89a90,mda_corr,detailed placement,1.021,0.000,-0.192,,,,,placed stage of the release build, ideal clocks (make timing-mda_corr)
 release_1_place_top,2026-12-21,ef89a90,mda_top,detailed placement,0.893,0.000,-0.219,,,,,placed stage of the release build, ideal clocks (make timing-mda_top)
+eco_corr_signoff_1,2026-12-21,8266011 (ECO scripts not yet committed),mda_corr_eco,sign-off (whole),1.298,0.000,0.082,,0,251621,52.1,ECO of the invalid mark: 3 cells added 1 removed 0 moved 11 nets rerouted; SIGNOFF FAIL on record only (no runs/signoff.csv row) (runs/eco_layout.rst)
+eco_corr_signoff_2,2026-12-21,8266011 (ECO scripts not yet committed),mda_corr_eco,sign-off (whole),1.298,0.000,0.082,,0,251621,52.1,SIGNOFF PASS with 30 checks; frozen and goals pass; figures recorded (runs/eco_layout.rst)
+eco_flat_1,2026-12-21,8266011 (ECO scripts not yet committed),mda_top + 4 x mda_corr_eco,flat timing (routed),0.981,0.000,0.015,,,,,both modes at slow and fast pass with the ECO partition (runs/eco_layout.rst)
+eco_top_signoff_1,2026-12-21,8266011 (ECO scripts not yet committed),mda_top_eco,sign-off (whole; stopped),,,,,,,,[frozen] against build/mda_top/final.def is an error since the top's DEF is the frozen one; table removed (runs/eco_layout.rst)
+eco_top_signoff_2,2026-12-21,8266011 (ECO scripts not yet committed),mda_top_eco,sign-off (whole),0.979,0.000,0.015,,0,408385,37.2,SIGNOFF FAIL on goals die_area_um2 only (frozen outline; pending row names mda_top); levels pass on the ECO partition; IR drop 0.191%; figures recorded (runs/eco_layout.rst)
+top_fp_A,2026-12-21,394168a (scripts as in runs/top_floorplan_redesign.rst),mda_top,global route,0.931,0.000,-0.199,1956,,411428,42.0,column kept with logic in widened channels; 1131 tracks in the south strip (runs/top_floorplan_redesign.rst)
+top_fp_D,2026-12-21,394168a (scripts as in runs/top_floorplan_redesign.rst),mda_top,global route,0.879,0.000,-0.214,709,,404292,46.1,banks under the notch; gaps of 40 and 10 um; 363 tracks over the bank block (runs/top_floorplan_redesign.rst)
+top_fp_D2,2026-12-21,394168a (scripts as in runs/top_floorplan_redesign.rst),mda_top,global route,0.708,0.000,-0.195,881,,412571,45.3,gaps of 40 and 30 um with mouths and pin channel adjustment; 460 in the bank gap (runs/top_floorplan_redesign.rst)
+top_fp_D3,2026-12-21,4266a71,mda_top,routed and streamed,1.052,0.000,0.077,189,0,410853,42.4,adopted floorplan; gaps of 56 and 50 um; 189 tracks over adjusted capacity with free tracks (runs/top_floorplan_redesign.rst)
+top_fp_D3_signoff,2026-12-21,b5b7315,mda_top,sign-off (no function checks),1.060,0.000,0.074,,0,410970,42.4,layout timing drc lvs levels pass after the reset removal step; goals fail on die area (pending); flat timing clean (runs/top_floorplan_redesign.rst)

@@ -12,6 +12,19 @@ mda_corr,setup_slack_ns,1.29796
 mda_corr,synth_cells,13358
 mda_corr,timed_endpoints,14209
 mda_corr,wire_length_um,562655
+mda_corr_eco,bench_patch_cycles,5121
+mda_corr_eco,cell_area_um2,251621
+mda_corr_eco,core_area_um2,571917
+mda_corr_eco,die_area_um2,600113
+mda_corr_eco,excepted_endpoints,0
+mda_corr_eco,exceptions,3
+mda_corr_eco,hold_slack_ns,0.082093
+mda_corr_eco,period_ns,8.503
+mda_corr_eco,power_mw,11.6989
+mda_corr_eco,setup_slack_ns,1.29796
+mda_corr_eco,synth_cells,13385
+mda_corr_eco,timed_endpoints,14209
+mda_corr_eco,wire_length_um,563480
 mda_top,bench_patch_cycles,5121
 mda_top,cell_area_um2,408385
 mda_top,core_area_um2,6.60486e+06
@@ -26,3 +39,17 @@ mda_top,setup_slack_ns,0.979131
 mda_top,synth_cells,16964
 mda_top,timed_endpoints,24482
 mda_top,wire_length_um,1.78168e+06
+mda_top_eco,bench_patch_cycles,5121
+mda_top_eco,cell_area_um2,408385
+mda_top_eco,core_area_um2,6.60486e+06
+mda_top_eco,die_area_um2,6.72428e+06
+mda_top_eco,excepted_endpoints,534
+mda_top_eco,exceptions,13
+mda_top_eco,hold_slack_ns,0.014884
+mda_top_eco,max_delays_ns,8.5
+mda_top_eco,period_ns,8.503
+mda_top_eco,power_mw,76.1871
+mda_top_eco,setup_slack_ns,0.979077
+mda_top_eco,synth_cells,16964
+mda_top_eco,timed_endpoints,24482
+mda_top_eco,wire_length_um,1.78168e+06

@@ -195,6 +195,41 @@ the gap between the half columns 0.09.
 points above ``release_1``, and its die is 6,552,087 um2 against the goal of
 6,280,000.
 
+Sign-off of D3
+--------------
+
+The routed D3 went through the sign-off command with every check that does
+not rest on the bench (layout, timing, structure, crossings, levels, goals,
+DRC and LVS), from a configuration that pointed at its scratch build. The
+first run failed three checks:
+
+- ``ir``: the supply points of ``signoff/mda_top.toml`` were those of the old
+  outline and lay on no strap. They are now written from the routed DEF by
+  ``scripts/power_sources.py`` into ``signoff/mda_top.power.toml``.
+- ``slack``: removal in shift from ``rst_n`` into the core reset
+  synchronizer, -0.115 ns at the slow corner::
+
+      fail removal/shift/slow_1p08V_125C: -0.11496 ns (at least 0), rst_n to u_core_reset.stage1$_DFF_PN0_/RESET_B
+
+  In shift the synchronizers are bypassed, and the functional SDC holds this
+  path false for hold, so the repair never saw it. A step after the repair
+  (``flow/common/reset_removal.tcl``) now adds delay cells until each of the
+  synchronizers' reset pins has 0.1 ns to spare, two cells here.
+- ``goals``: the die area, as expected (``signoff/pending``).
+
+The second run passed everything but the die area::
+
+    PASS  slack        48 of 48 items passed, 386 s
+    PASS  ir           2 of 2 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 1223 s
+    PASS  lvs          11 of 11 items passed, 1461 s
+    figures: ... setup_slack_ns=1.0597 hold_slack_ns=0.073859 ...
+
+Flat timing of D3 with the partitions of ``release_1`` (``make flat-timing``
+on that sign-off's netlist and parasitics) is clean in both modes at both
+corners, with func setup +1.057 ns at the slow corner and hold +0.070 ns at
+the fast one.
+
 What failed or was not run
 --------------------------
 
@@ -203,3 +238,6 @@ What failed or was not run
   of the clock tree stage already used the common repair hook with its SRAM
   hold margin.
 - A, D and D2 were taken only to global routing.
+- The function checks (bench, coverage, mutants, gate-level simulation,
+  equivalence and the RTL check) were not run on the scratch build of D3;
+  they run in the release build.

@@ -37,6 +37,11 @@ for net, body in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", special.group(0), re.S |
 if not sources:
     sys.exit(f"no {args.layer} strap meets the outline")
 
+print("# Supply points of the top for sign-off's static drop, where its TopMetal2")
+print("# straps meet the die's edges: the west edge, the east edge of the south")
+print("# half and the notch's east-facing edge. Written by scripts/power_sources.py")
+print("# from the top's routed DEF (make power-sources), and never edited by hand.")
+print("[power]")
 for net in sorted(sources):
     points = sorted(sources[net])
     print(f"sources.{net} = [")
