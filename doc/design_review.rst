@@ -42,7 +42,9 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - Round 1 is (6,7) on 0, (5,6) on 1 with its streams swapped, (4,5) on 3,
        and the bank slots follow the readers.
      - ``looks`` (eight looks, the swapped pair); the top's global route
-       with no overflow in the west channel (``runs/top_routed.rst``)
+       with no overflow in the west channel (``runs/top_routed.rst``). In
+       the redesigned floorplan no wire crosses a bank: both pin channels
+       open into the logic strip (``runs/top_floorplan_redesign.rst``)
    * - DR4
      - A core reset at bin 200 made the ingest write bins 200 to 511 as 0 to
        311, and later halves mixed two patches.
@@ -72,7 +74,8 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - A south strip of at least 40 um kept clear of logic, pins at the
        master's south-east corner, the fit moved to the east channel.
      - the top's global route with no overflow in the south strip
-       (``runs/top_routed.rst``)
+       (``runs/top_routed.rst``). The redesigned floorplan has no strip:
+       every pin group faces the band or the logic strip
    * - DR8
      - The detector strip beside the notch was 32.5 um wide against 47 um
        needed.
@@ -81,7 +84,8 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
        utilization recomputed from synthesis.
      - the utilization checks on the routed top, 37.2% against 52% and
        listed as pending (``runs/release_1.rst``, five narrower floorplans
-       in ``runs/top_floorplan_52.rst``)
+       in ``runs/top_floorplan_52.rst``); the redesigned top reaches 42.4%
+       (``runs/top_floorplan_redesign.rst``)
    * - DR9
      - A core reset after a header and one coefficient left the consumer two
        words out of step.
@@ -162,8 +166,10 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - serious
      - Both flags load when the divide starts and hold until the peak word
        loads, and the three registers are kept through synthesis.
-     - not built yet: the ECO bench with one bad and one good block; the
-       registers are checked in the frozen netlist
+     - ``interleave`` on the patched design: a bad block followed by a good
+       one in the same frame, each word checked against the patched model
+       (``runs/eco_function.rst``); the registers are checked in the frozen
+       netlist
    * - R6
      - An arm write pending across a core reset armed a set whose settings
        the reset had erased.
@@ -171,3 +177,59 @@ the flow run that shows the fix. Runs are recorded in ``runs/``.
      - A written bit per set, cleared by core reset. An arm of an unwritten
        set is refused and flagged ``ARM_UNWRITTEN``.
      - ``regport``: an arm pending across a core reset
+
+Review of the redesigned floorplan
+----------------------------------
+
+The top's floorplan was redesigned after the first release, with the banks
+under the notch and the partitions two by two against the west edge
+(``doc/spec.rst``, section Floorplan). Its budget was worked through region by
+region before any run, and the cases below came out of that budget and of
+the first placements, which is where they could first be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Each pin channel serves four banks from its west end only, about 230
+       wires at its mouth, so the router spilled over the north pair on
+       Metal5 and down the 10 um between the half columns: 363 and 132
+       tracks over.
+     - serious
+     - Global placement kept off the mouths, Metal3 with no reserve in the
+       pin channels, and a 50 um gap between the half columns for the
+       write bus.
+     - global route of D3 with no overflow in the pin channels or the gap
+       (``runs/top_floorplan_redesign.rst``)
+   * - F2
+     - The 84 east-edge pins of each west partition drop into the band
+       through the gap between the columns; at 40 um it was 57 to 201
+       tracks over.
+     - serious
+     - The gap sized from its wire count, 56 um.
+     - global route and detailed routing of D3
+       (``runs/top_floorplan_redesign.rst``)
+   * - F3
+     - In shift ``rst_n`` reaches the core reset synchronizer directly,
+       and with the synchronizer next to the look pins its removal failed
+       by 0.115 ns at the slow corner. The functional SDC holds the path
+       false for hold, so no repair saw it.
+     - serious
+     - A flow step adds delay cells until each synchronizer reset pin has
+       0.1 ns of removal to spare.
+     - the top's sign-off ``slack`` check, removal in shift at every corner
+       (``runs/top_floorplan_redesign.rst``, ``runs/release_1_0.rst``)
+   * - F4
+     - The partitions of the west column read banks up to 2.7 mm away, on
+       the hop from the read register to the top's port register, which has
+       one cycle to itself.
+     - minor
+     - None needed: the hop is buffered in the strip and the band.
+     - flat timing across both levels, clean in both modes at both corners
+       (``runs/release_1_0.rst``)

@@ -9,8 +9,10 @@ timing reads them and because the ECO changes the partition alone. Ports and
 registers are specified in ``interface.rst``. This page covers what chip
 integration needs beyond it.
 
-Every figure below names its run. ``release_1`` is the first whole sign-off
-of both levels (``runs/release_1.rst``, figures in ``runs/signoff.csv``).
+Every figure below names its run, so that a later run can replace it.
+``pre_release`` is a clean rebuild of both levels at commit b5b7315, with the
+top's current floorplan. Its figures are read from its final DEFs, from the
+pin order files written from them, and from its sign-off outputs.
 
 Hand-off files
 --------------
@@ -76,18 +78,20 @@ Outline
 -------
 
 The block is an L, a rectangle without its north-east quarter, where the
-corner-turn buffer of the azimuth FFT engine sits. In ``release_1``
-(``build/mda_top/final.def``) the outline is W 3,046.08 x H 2,207.52 um,
-and the notch is x > 1,523.04 um and y > 1,103.76 um. The outline may still
-change before tape-out, so take the current one from ``pin_order.txt``, whose
-first lines give the DEF's corners and the two rectangles of the L.
+corner-turn buffer of the azimuth FFT engine sits. In ``pre_release`` the
+outline is W 2,942.88 x H 2,226.42 um, and the notch is x > 1,471.44 um and
+y > 1,113.21 um. The outline may still change before tape-out, so take the
+current one from ``pin_order.txt``, whose first lines give the DEF's corners
+and the two rectangles of the L.
 
 The LEF has ``SIZE`` of the bounding box. Its blockages cover the L on every
 layer from GatPoly to TopMetal2 and leave the notch free, and its OVERLAP
 layer carries the L, so a placer can abut the neighbour in the notch.
 
-The partition is a 588.0 x 1,020.6 um rectangle. In ``release_1`` its copies
-are placed as follows (lower left corner in um):
+The partition is a 588.0 x 1,020.6 um rectangle. The four copies stand two
+by two against the west edge, and the eight banks form a block under the
+notch. In ``pre_release`` the copies are placed as follows (lower left corner
+in um):
 
 .. list-table::
    :header-rows: 1
@@ -96,26 +100,28 @@ are placed as follows (lower left corner in um):
      - Position
      - Orientation
    * - ``u_corr0``
-     - 16.52, 1,117.42
+     - 16.52, 1,189.48
      - N
    * - ``u_corr1``
-     - 16.52, 66.82
+     - 660.52, 1,189.48
      - N
    * - ``u_corr2``
-     - 1,808.56, 66.82
-     - FN (mirrored about the vertical axis)
+     - 660.52, 16.34
+     - FS (mirrored about the horizontal axis)
    * - ``u_corr3``
-     - 2,441.56, 66.82
-     - FN
+     - 16.52, 16.34
+     - FS
 
 Pins
 ----
 
 ``pin_order.csv`` lists every pin once, with its edge (named by the side it
-faces and its coordinate, such as ``east x=1523.04``), its layer, its order
+faces and its coordinate, such as ``east x=1471.44``), its layer, its order
 along the edge from the west or south end, and its position. Supply pins are
-listed as straps. Bus bits run in ascending order along the edge. The top's
-pins in ``release_1``:
+listed as straps. Bus bits run in ascending order along the edge, except
+the test ports, which run from east to west: ``scan_mode``, ``scan_en``,
+``scan_in[0]`` to ``scan_in[24]``, then ``scan_out[0]`` to ``scan_out[24]``.
+The top's pins in ``pre_release``:
 
 .. list-table::
    :header-rows: 1
@@ -124,28 +130,30 @@ pins in ``release_1``:
      - Layer
      - Pins, in order
      - Span (um)
-   * - notch, facing east (x = 1,523.04)
+   * - notch, facing east (x = 1,471.44)
      - Metal3
      - ``clk``, ``rst_n``, ``lk_valid``, ``lk_ready``, ``lk_side[7:0]``,
        ``lk_data[31:0]``
-     - y 1,123.92 to 1,196.16
-   * - south (y = 0)
+     - y 1,133.37 to 1,205.61
+   * - south (y = 0), under partition 2
      - Metal2
      - ``scan_out[24:0]``, ``scan_in[24:0]``, ``scan_en``, ``scan_mode``
-     - x 466.56 to 564.48
-   * - south (y = 0)
+     - x 1,110.24 to 1,208.16
+   * - south (y = 0), under the logic strip
      - Metal2
      - ``res_valid``, ``res_ready``, ``res_data[31:0]``, ``rp_clk``,
        ``rp_rst_n``, ``rp_req``, ``rp_we``, ``rp_ack``, ``rp_addr[15:0]``,
        ``rp_wdata[31:0]``, ``rp_rdata[31:0]``
-     - x 1,472.64 to 1,699.20
+     - x 1,263.84 to 1,490.40
 
 The pins on the notch stand 0.21 um inside the edge, one spacing, because
 pins on the edge itself left the router with violations there
 (``runs/top_routed.rst``). No pin lies on the west, north or outer east
 edge.
 
-The partition's pins form one group at its south-east corner:
+The partition's pins form one group at its south-east corner. The copies of
+the south row are mirrored, so there the group lies at the copy's north-east
+corner, and every group faces the band between the two rows.
 
 .. list-table::
    :header-rows: 1
@@ -176,17 +184,17 @@ Clocks and resets
      - Source
      - Function
      - Shift
-     - Latency at the registers (``release_1``, slow / fast)
+     - Latency at the registers (``pre_release``, slow / fast)
    * - ``clk``
      - the chip's core clock, on the notch edge
      - 8.503 ns (117.6 MHz)
      - 40 ns
-     - 2.621 / 1.134 ns mean, skew 0.410 / 0.135 ns
+     - 2.603 / 1.048 ns mean, skew 0.591 / 0.152 ns
    * - ``rp_clk``
      - the register port master, on the south edge
      - 20 ns, asynchronous to ``clk``
      - 40 ns
-     - 0.639 ns mean (slow), 117 registers
+     - 0.399 ns mean (slow), 117 registers
 
 ``clk`` drives every core register, the eight banks and the four
 partitions, whose own trees add about 1.2 ns at the slow corner
@@ -295,7 +303,8 @@ Scan
 then bypassed after their last flop and every clock gate is forced on. Shift
 runs with ``scan_en`` = 1 at 40 ns on both clock ports. Every flop except the
 SRAM contents is on one of 25 chains, whose ports are on the south edge
-(lengths from ``runs/scan_shift.rst``).
+under partition 2 (lengths from the scan stitch of ``pre_release``, the same
+as in ``runs/scan_shift.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -326,12 +335,17 @@ Power
 
 The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The top's supply
 pins are its TopMetal2 straps, 10 um wide, in ``VDD`` and ``VSS`` pairs at
-a 60 um pitch, running east to west across the die. The chip feeds them where they meet the die edge: on
-the west edge, on the notch's east-facing edge and on the outer east edge
-below the notch. Under them the top has TopMetal1 straps outside the
-partitions (2.2 um at 75.6 um), Metal5 straps over the banks, and Metal1
-rails. Each partition's supply pins are its own TopMetal1 straps, which the
-top joins from TopMetal2.
+a 60 um pitch, running east to west across the die. In ``pre_release`` there
+are 37 straps of each supply, centred at y = 18.21 + 60 k um for ``VSS`` and
+y = 48.21 + 60 k um for ``VDD`` (k from 0 to 36). Every strap starts at the
+west edge. Those of the north half end at the notch's east-facing edge, and
+those of the south half at the outer east edge. The chip feeds them at both
+ends. The straps that end at the notch stop 2 um inside its edge.
+``signoff/mda_top.power.toml`` lists every feed point that sign-off uses,
+written from the routed DEF by ``scripts/power_sources.py``. Under them the
+top has TopMetal1 straps outside the partitions (2.2 um at 75.6 um), Metal5
+straps over the banks, and Metal1 rails. Each partition's supply pins are its
+own TopMetal1 straps, which the top joins from TopMetal2.
 
 The static drop limit of 3% per rail is shared out as 2% for the top and 1%
 for a partition, because the drops of the two levels add. Sign-off took the
@@ -344,11 +358,11 @@ them comes on top of these figures.
    * - Level
      - Fed at
      - Share
-     - ``VDD`` / ``VSS`` (``release_1``)
+     - ``VDD`` / ``VSS`` (``pre_release``)
    * - ``mda_top``
      - TopMetal2 strap ends at the die edge
      - 2%
-     - 0.191% / 0.178%
+     - 0.149% / 0.167%
    * - ``mda_corr``
      - its TopMetal1 straps
      - 1%
@@ -369,8 +383,9 @@ The ECO
 The invalid-mark ECO changes the partition master alone. Its outline, pins
 and pin order are kept (the ``pin_order.csv`` of the ECO partition is
 identical to the frozen one), and the top keeps its frozen netlist and DEF.
-Only the top's GDS is merged again with the new partition. At the ports only the meaning of bits
-changes: bit 31 of ``pk_data`` now marks an invalid pair where it was always
-0, and at the top the header word on ``res`` can now carry a set
-invalid-pair mask and void bit, which the frozen design never gave in
+Only the top's GDS is merged again with the new partition. At the ports only
+the meaning of bits changes. Bit 31 of ``pk_data`` now marks an invalid pair
+where it was always 0. The fit leaves marked words out of each pair's mean,
+so the coefficients on ``res`` can differ, and the header word can now carry
+a set invalid-pair mask and void bit, which the frozen design never gave in
 practice. ``interface.rst`` gives both words with examples.
