@@ -184,8 +184,9 @@ Review of the redesigned floorplan
 The top's floorplan was redesigned after the first release, with the banks
 under the notch and the partitions two by two against the west edge
 (``doc/spec.rst``, section Floorplan). Its budget was worked through region by
-region before any run, and the cases below came out of that budget and of
-the first placements, which is where they could first be shown.
+region before any run. F1 and F3 came out of the first placements and the
+first sign-off, and F2 and F5 to F9 out of a review of the routed floorplan
+that had only the requirements, the plan and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +209,16 @@ the first placements, which is where they could first be shown.
      - global route of D3 with no overflow in the pin channels or the gap
        (``runs/top_floorplan_redesign.rst``)
    * - F2
-     - The 84 east-edge pins of each west partition drop into the band
-       through the gap between the columns; at 40 um it was 57 to 201
-       tracks over.
+     - The 84 east-edge pins of each west partition dropped into the band
+       through the gap between the columns, which overflowed at 40 um and
+       needed 56 um, against the 30 um allowed for a channel between
+       partitions.
      - serious
-     - The gap sized from its wire count, 56 um.
-     - global route and detailed routing of D3
-       (``runs/top_floorplan_redesign.rst``)
+     - The west column mirrored about the vertical axis, so those pins face
+       a 46 um west feed channel along the die's edge, and the columns
+       stand 10 um apart.
+     - global route of D4 with no overflow in the feed channel, and its
+       detailed routing (``runs/top_floorplan_redesign.rst``)
    * - F3
      - In shift ``rst_n`` reaches the core reset synchronizer directly,
        and with the synchronizer next to the look pins its removal failed
@@ -233,3 +237,40 @@ the first placements, which is where they could first be shown.
      - None needed: the hop is buffered in the strip and the band.
      - flat timing across both levels, clean in both modes at both corners
        (``runs/release_1_0.rst``)
+   * - F5
+     - The band's wire count was given as 416; the pins listed give 424,
+       which need 151.9 um of the band's 152.5 um.
+     - minor
+     - The count and width corrected in the specification. The band
+       overflows by at most one track in D4.
+     - global route of D4 (``runs/top_floorplan_redesign.rst``)
+   * - F6
+     - The specification put D at 52% at W = 2,828 um with its strip at
+       0.85; the area that 52% removes leaves the strip 315,600 um2 for
+       336,000 um2 of cells, at W = 2,832 um.
+     - minor
+     - Corrected; D's limit at a routable density is about 43.6%.
+     - ``doc/spec.rst``, section Floorplan budget
+   * - F7
+     - The budget's allowance for areas without cells used 400,000 um2 of
+       cells, not its own 408,385, and put A three points below D, where
+       the same method puts them level.
+     - minor
+     - The allowance is 218,000 um2, A and D both close near 44%, and D is
+       taken because it routes.
+     - ``doc/spec.rst``, section Floorplan budget
+   * - F8
+     - The specification said that every bank with two readers takes the
+       west half column; bank 5 of the south channel has two readers and
+       sits east.
+     - minor
+     - The text now names the banks of each half column. Bank 5's read to
+       partition 3 is the longest hop, about 3.1 mm, and meets timing.
+     - flat timing (``runs/release_1_0.rst``)
+   * - F9
+     - The look pins were said to lie at the north end of the strip; they
+       lie 20 um above the inner corner.
+     - minor
+     - Text corrected. The pins are on the notch's east-facing edge as
+       required.
+     - the floorplan check's pin sides (``scripts/check_floorplan.py``)

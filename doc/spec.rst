@@ -315,12 +315,15 @@ partitions stand two by two against the west edge, the eight banks form a
 block under the notch, and all of the top's logic lies in one strip between
 the two. The outline is W 2,942.88 x H 2,226.42 um.
 
-Partitions 0 and 1 form the north row, unmirrored, so that their pin groups
-sit at their south-east corners. Partitions 3 and 2 form the south row,
-mirrored about the horizontal axis, so that their pin groups sit at their
-north-east corners. Every pin group therefore faces the band between the
-rows, and the east column's pins also face the logic strip. The east-edge
-pins of the west column drop into the band through the gap between the
+Partitions 0 and 1 form the north row and partitions 3 and 2 the south row.
+Every pin group faces the band between the rows. Partition 1 stands
+unmirrored, with its pin group at its south-east corner, and partition 2 is
+mirrored about the horizontal axis, so that its group sits at its north-east
+corner. Both also face the logic strip. The west column is the east column
+mirrored about the vertical axis: partition 0 is mirrored about the vertical
+axis and partition 3 turned by 180 degrees. Their 84 edge pins then face the
+die's west edge, and their wires drop into the band through a west feed
+channel, so only a plain channel of the two 5 um halos separates the
 columns.
 
 The bank block stands against the east and south edges, under the notch. It
@@ -328,12 +331,14 @@ is two half columns of two facing pairs, so that each 90 um pin channel holds
 four bank edges and opens west into the logic strip. The south channel holds
 banks 3 and 2 (west half column) and 4 and 5 (east), which partitions 1, 2
 and 3 read, and the north channel banks 6 and 1 (west) and 7 and 0 (east),
-which partitions 0 and 1 read. Banks with two readers take the west half
-column, nearer the strip. The write bus crosses from one pin channel to the
+which partitions 0 and 1 read. Banks 2 and 3 of the south channel and banks
+6 and 1 of the north one, each read by two partitions, take the west half
+column, nearer the strip. Bank 5, also read by two, sits in the east half
+column with bank 4. The write bus crosses from one pin channel to the
 other through the gap between the half columns.
 
-Look input pins are on the notch's east-facing edge, at the north end of the
-logic strip, where the detector and bank writer are placed. The ``res_`` and
+Look input pins are on the notch's east-facing edge, 20 um above the inner
+corner of the L, where the detector and bank writer are placed. The ``res_`` and
 ``rp_`` pins are on the south edge below the strip, where the fit, the
 register file and the register port are placed. The test ports are on the
 south edge under partition 2.
@@ -346,12 +351,15 @@ south edge under partition 2.
      - Carries
    * - band between the partition rows
      - 152.5 um
-     - 416 wires at its east end: the 148 pins of each west partition and
+     - 424 wires at its east end: the 148 pins of each west partition and
        the 64 south-edge pins of each east partition, with their port
        registers and queues
-   * - gap between the partition columns
-     - 56 um
-     - the 84 east-edge pins of each west partition
+   * - west feed channel
+     - 51 um from the core's edge
+     - the 84 edge pins of each west partition, down or up into the band
+   * - between the partition columns
+     - 10 um
+     - nothing: a plain channel of two halos
    * - pin channels
      - 90 um
      - four 379-pin bank edges, entered from the west end only, with the
@@ -365,9 +373,10 @@ south edge under partition 2.
 
 A channel's width is its wire count with a fifth kept spare, at 3.2 tracks a
 micron upright (Metal2 and Metal4) and 3.7 across (Metal3 and Metal5) after
-the top's layer adjustments, plus one 7.2 um gcell at each macro edge. The
-two gaps are wider than that rule gave, because at 40 and 30 um they
-overflowed (``runs/top_floorplan_redesign.rst``).
+the top's layer adjustments, plus one 7.2 um gcell at each side. The band
+needs 151.9 um by that rule. The gap between the bank half columns is wider
+than the rule's 33 um, because at 10 and 30 um it overflowed
+(``runs/top_floorplan_redesign.rst``).
 
 The master has its stream, peak and control pins in one group at its
 south-east corner: 84 on the east edge and 64 on the east end of the south
@@ -376,13 +385,15 @@ TopMetal1 straps, and their supply pins are the TopMetal1 straps. The top
 routes signals on Metal1 to Metal5, has TopMetal1 straps outside the
 partitions and TopMetal2 straps across the die, and joins each partition
 from TopMetal2. A bank blocks Metal1 to Metal4, so signals cross it only on
-Metal5, east to west, and run north to south only in the gaps and the strip.
+Metal5, east to west, and run north to south only in the west feed channel,
+the gap between the half columns and the strip.
 
 Utilization is standard-cell area over the core area less the notch and
 every SRAM and partition footprint with its halo. Halos are 20 um at SRAM
 pin edges and 5 um elsewhere. The partition is 588.0 x 1,020.6 um at 52.1%
 (``runs/corr_outline_52.rst``). The top's free area is 969,471 um2, and its
-cells fill 42.4% of it after global routing. The top misses 52%, and the
+cells fill 42.1% of it after global routing (``runs/top_floorplan_redesign.rst``,
+run D4). The top misses 52%, and the
 budget below shows why.
 
 Floorplan budget
@@ -431,9 +442,9 @@ the east channel routed clean with 100 um windows at up to 0.79 cell
 density and 90% of all windows of the top under 0.71 (its final DEF, counted
 by cell area over row area). A logic area therefore closes at 0.72 on
 average, and a channel closes when its wires fit its width by the rule above
-and its cells fit the rest at that density. At 0.72 the 400,000 um2 of cells
-need 555,000 um2 of logic area, so channels without cells may take at most
-230,000 um2 of the 785,000.
+and its cells fit the rest at that density. At 0.72 the 408,385 um2 of cells
+need 567,200 um2 of logic area, so the channels without cells and the wire
+shares of the others may take at most 218,000 um2 of the 785,400.
 
 Four arrangements were weighed, and the two whose budgets came closest were
 placed and globally routed. The region study of ``runs/top_floorplan_52.rst``
@@ -463,12 +474,12 @@ east logic at 0.72.
      - 109 x 2,150 = 234,000
      - 136 read feeds, 66 um
      - scheduler and ports of partitions 0 and 1: 55,000
-     - 0.55 beside the wires
+     - 0.59 beside the wires
    * - stream channel
      - 83 x 1,020 = 85,000
-     - 84 stream wires, 42 um
+     - 84 stream wires, 46 um
      - ports of partitions 2 and 3: 25,000
-     - 0.60 beside the wires
+     - 0.66 beside the wires
    * - south strip and the passage under the column
      - 80,000
      - 136 wires, 52 um
@@ -481,7 +492,7 @@ east logic at 0.72.
      - 0.72
 
 The channels without cells and the wire shares of the others come to about
-440,000 um2, so A closes only at about 42%. It placed at 39.7% and routed
+360,000 um2, so A closes near 44%, about where D does. It placed at 39.7% and routed
 globally at 42.0%, with 1,956 tracks of overflow, 1,131 of them in the south
 strip, where the placer had put cells.
 
@@ -502,7 +513,8 @@ ECO. C was not placed.
 **D: the banks under the notch, the partitions two by two, one logic
 strip.** This is the adopted floorplan. Every pin group faces the band or the
 strip, the pin channels open straight into the strip, and no channel is kept
-clear of cells.
+clear of cells. Its budget closes about where A's does, and it was taken
+because it routes: 3 tracks over the adjusted capacity against A's 1,956.
 
 .. list-table:: Budget of D at W 2,942.88 x H 2,226.42 um
    :header-rows: 1
@@ -524,10 +536,10 @@ clear of cells.
      - 0
    * - band
      - 142.5 x 1,232 = 175,600
-     - 416 wires, 149 um
+     - 424 wires, 152 um
      - ports and queues of the west partitions: 25,000
      - 0.14
-   * - gap between the partition columns
+   * - west feed channel
      - 46 x 2,061 = 94,800
      - 84 wires, 46 um
      - none
@@ -539,23 +551,30 @@ clear of cells.
        scheduler, resets: 336,000
      - 0.67
 
-The channels without cells and the wire shares come to about 350,000 um2,
-so D closes near 45%. The first placement of D (W 2,886.72 um, gaps of 40
-and 10 um) routed globally at 46.1% with 709 tracks of overflow, most of it
-where the write bus and the read data of the north channel crossed the
-half columns and the top of the bank block. With the gaps at 40 and 30 um
-and region adjustments in the pin channels it reached 45.3% with 881 tracks
-over the adjusted capacity, in the two gaps. The gaps at 56 and 50 um give
-42.4% with 189 tracks over the adjusted capacity, all on edges that still
-have free tracks, and this version routes clean.
+The channels without cells and the wire shares come to about 355,000 um2,
+so D closes near 44%: with its strip at 0.72, W = 2,923 um and 43.6% of the
+whole free area. The first placement of D (W 2,886.72 um, the west column's
+pins facing a 40 um gap between the columns, 10 um between the bank half
+columns) routed globally at 46.1% with 709 tracks of overflow, most of it
+where the write bus and the read data of the north channel crossed the half
+columns and the top of the bank block. With the gaps at 40 and 30 um and
+region adjustments in the pin channels it reached 45.3% with 881 tracks over
+the adjusted capacity, in the two gaps. With the gaps at 56 and 50 um it
+reached 42.4% with 189, and it routed clean. A 56 um channel between
+partitions is more than the 30 um that the requirements allow for a plain
+one, so the west column was then mirrored about the vertical axis. Its pins
+now face a 46 um west feed channel along the die's edge, the columns stand
+10 um apart, and W, the band and the strip are unchanged. This version, D4,
+reached 42.1% with 3 tracks over the adjusted capacity and +1.091 ns at the
+slow corner, and it is the adopted floorplan.
 
-At 52% D would need W = 2,828 um, where the bank block only just fits, and
-its strip would hold the same logic at 0.85. The largest free areas left
-without cells are the gap between the partition columns and the wire share
-of the band. A partition with all of its pins on the east end of its south
-edge would close the gap to a plain 10 um and bring D to about 47%, but it
-changes the partition's pins after RTL freeze and reopens its sign-off and
-its ECO, so it was not run. The utilization and die-area rows in
+At 52% D would need W = 2,832 um, and its strip would then have to hold
+336,000 um2 of cells in 315,600 um2, which cannot be placed. The largest free
+areas left without cells are the west feed channel and the wire share of the
+band. A partition with all of its pins on its south edge would need no feed
+channel (94,800 um2) and bring D to about 47%, but it changes the
+partition's pins after RTL freeze and reopens its sign-off and its ECO, so
+it was not run. The utilization and die-area rows in
 ``signoff/pending`` give the adopted figure.
 
 Static IR drop

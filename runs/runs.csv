@@ -56,3 +56,4 @@ top_fp_D,2026-12-21,394168a (scripts as in runs/top_floorplan_redesign.rst),mda_
 top_fp_D2,2026-12-21,394168a (scripts as in runs/top_floorplan_redesign.rst),mda_top,global route,0.708,0.000,-0.195,881,,412571,45.3,gaps of 40 and 30 um with mouths and pin channel adjustment; 460 in the bank gap (runs/top_floorplan_redesign.rst)
 top_fp_D3,2026-12-21,4266a71,mda_top,routed and streamed,1.052,0.000,0.077,189,0,410853,42.4,adopted floorplan; gaps of 56 and 50 um; 189 tracks over adjusted capacity with free tracks (runs/top_floorplan_redesign.rst)
 top_fp_D3_signoff,2026-12-21,b5b7315,mda_top,sign-off (no function checks),1.060,0.000,0.074,,0,410970,42.4,layout timing drc lvs levels pass after the reset removal step; goals fail on die area (pending); flat timing clean (runs/top_floorplan_redesign.rst)
+top_fp_D4,2026-12-21,5a63d54 (macros.tcl as committed next),mda_top,routed and streamed,1.129,0.000,0.106,3,0,408461,42.1,west column mirrored; 46 um west feed channel and 10 um between the columns; 3 tracks over adjusted capacity (runs/top_floorplan_redesign.rst)

@@ -8,10 +8,13 @@ arrangement cannot reach 52%, because about 440,000 um2 of the free area lie
 in channels that carry wires and hold few cells. We weighed four other
 arrangements in ``doc/spec.rst`` (section Floorplan budget), and placed and
 globally routed the two whose budgets came closest. The second, with the
-banks under the notch, was adopted and routed.
+banks under the notch, was adopted, routed and signed off. A review of its
+first routed version found that the channel between its partition columns
+broke the 30 um rule for channels between partitions, and the version D4
+adopted in the end mirrors the west column instead.
 
 Every run below took the top's netlist of ``release_1`` and the partition's
-views of that build, and ran the flow to global routing on 4 threads. D3 is
+views of that build, and ran the flow to global routing on 4 threads. D4 is
 the floorplan committed with this record (``flow/mda_top/macros.tcl``,
 ``pins.tcl`` and ``pre_global_route.tcl``). The other runs differ from it as
 listed. Utilization is ``scripts/utilization.py`` on the placed and the
@@ -90,14 +93,36 @@ tracks::
 
 Detailed routing finished with no violation and no antenna fault. At the
 routed stage the flow's own timing gave +1.052 ns of setup at the slow corner
-and +0.077 ns of hold at the fast one. D3 is the adopted floorplan.
+and +0.077 ns of hold at the fast one.
 
-.. image:: mda_top_placement_D3.png
+D3's gap between the partition columns is a 56 um channel between
+partitions, against the 30 um that the requirements allow. It carries the 84
+east-edge pins of each west partition, and it needs 45.9 um by the channel
+rule, so no width under 30 um serves those pins there. D4 mirrors the west
+column about the vertical axis (partition 0 in MY, partition 3 turned by 180
+degrees), so that those pins face the die's west edge. Their wires drop into
+the band through a 46 um west feed channel between the partitions and the
+core's edge, and the columns stand 10 um apart, their two halos. W, H, the
+band and the strip are those of D3. D4 placed at 40.2% with +0.866 ns and
+routed globally at 42.1% with +1.091 ns and 3 tracks over the adjusted
+capacity, all on edges with free tracks::
 
-.. image:: mda_top_congestion_D3.png
+    Total          1361824        278518           20.45%             0 /  3 /  3
+    3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+
+The overflow over the top of the bank block (86 tracks in D3) and in the gap
+(66) went with it: the west partitions' streams now enter the band from its
+west end, and the band's mean demand rose from 46% to 72%. Detailed routing
+finished with no violation, at +1.129 ns of setup at the slow corner. D4 is
+the adopted floorplan.
+
+.. image:: mda_top_placement_D4.png
+
+.. image:: mda_top_congestion_D4.png
 
 The congestion pictures use the colours of ``runs/top_placed.rst``. Those of
-D and D2 are ``mda_top_congestion_D.png`` and ``mda_top_congestion_D2.png``.
+D, D2 and D3 are ``mda_top_congestion_D.png``, ``mda_top_congestion_D2.png``
+and ``mda_top_congestion_D3.png``.
 
 Results
 -------
@@ -109,47 +134,56 @@ Results
      - A
      - D
      - D2
-     - D3 (adopted)
+     - D3
+     - D4 (adopted)
    * - W x H (um)
      - 2,975.04 x 2,207.52
      - 2,886.72 x 2,226.42
      - 2,906.88 x 2,226.42
+     - 2,942.88 x 2,226.42
      - 2,942.88 x 2,226.42
    * - die area (um2)
      - 6,567,460
      - 6,427,051
      - 6,471,936
      - 6,552,087
+     - 6,552,087
    * - utilization, placed
      - 39.7%
      - 44.5%
      - 42.8%
      - 40.1%
+     - 40.2%
    * - utilization, global route
      - 42.0%
      - 46.1%
      - 45.3%
      - 42.4%
+     - 42.1%
    * - setup WNS, slow, placed
      - +0.870 ns
      - +0.400 ns
      - +0.628 ns
      - +0.508 ns
+     - +0.866 ns
    * - setup WNS, slow, global route
      - +0.931 ns
      - +0.879 ns
      - +0.708 ns
      - +1.054 ns
+     - +1.091 ns
    * - worst hold, fast, placed
      - -0.199 ns
      - -0.214 ns
      - -0.195 ns
      - -0.202 ns
+     - -0.206 ns
    * - global route overflow (tracks)
      - 1,956
      - 709
      - 881
      - 189
+     - 3
 
 Overflow of D by region, from ``flow/mda_top/congestion_map.py`` (the
 router's overflowing gcells counted by their centres):
@@ -161,39 +195,46 @@ router's overflowing gcells counted by their centres):
      - D
      - D2
      - D3
+     - D4
    * - band
      - 1
      - 16
      - 0
-   * - gap between the partition columns
+     - 1
+   * - gap between the partition columns (D4: west feed channel)
      - 57
      - 201
      - 66
+     - 0
    * - logic strip, north and south
      - 0, 47
      - 0, 31
      - 0, 13
+     - 0, 2
    * - pin channels, south and north
      - 0, 0
      - 8, 2
+     - 0, 0
      - 0, 0
    * - gap between the bank half columns
      - 132
      - 460
      - 0
+     - 0
    * - over and above the bank block
      - 363
      - 104
      - 86
+     - 0
 
 Cells by region in D3's global route (cell area over row area): the south
 strip 0.66, the north strip 0.42, the band 0.42, the pin channels and the
 rows beside the banks 0.22, the gap between the partition columns 0.11 and
 the gap between the half columns 0.09.
 
-52% is missed with every arrangement. D3 is 9.6 points below it and 5.2
+52% is missed with every arrangement. D4 is 9.9 points below it and 4.9
 points above ``release_1``, and its die is 6,552,087 um2 against the goal of
-6,280,000.
+6,280,000. The figures of the release build are in ``runs/release_1_0.rst``.
 
 Sign-off of D3
 --------------
@@ -230,6 +271,14 @@ on that sign-off's netlist and parasitics) is clean in both modes at both
 corners, with func setup +1.057 ns at the slow corner and hold +0.070 ns at
 the fast one.
 
+D4 went through the same checks without DRC and LVS, with the reset removal
+step and the supply points in place: every check passed but the die area::
+
+    PASS  slack        48 of 48 items passed, 311 s
+    PASS  ir           2 of 2 items passed, 352 s
+    FAIL  goals        0 of 2 items passed, 0 s
+            fail die_area_um2: 6.5521e+06 (at most 6.28e+06)
+
 What failed or was not run
 --------------------------
 
@@ -239,5 +288,6 @@ What failed or was not run
   hold margin.
 - A, D and D2 were taken only to global routing.
 - The function checks (bench, coverage, mutants, gate-level simulation,
-  equivalence and the RTL check) were not run on the scratch build of D3;
-  they run in the release build.
+  equivalence and the RTL check) were not run on the scratch builds of D3
+  and D4, nor DRC and LVS on D4; all of them run in the release build
+  (``runs/release_1_0.rst``).

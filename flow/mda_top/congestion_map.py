@@ -137,7 +137,8 @@ def regions():
     block_xh = max(box[2] for box in banks)
     block_yh = max(box[3] for box in banks)
     half_gap = (max(box[2] for box in banks if box[0] == block_xl), min(box[0] for box in banks if box[0] > block_xl))
-    found = [("band", band), ("column gap", (part_west, 0.0, part_gap_end, height))]
+    found = [("band", band), ("west feed channel", (0.0, 0.0, min(box[0] for box in parts), height)),
+             ("gap between the columns", (part_west, 0.0, part_gap_end, height))]
     found.append(("strip, north", (part_east, height / 2, width / 2, height)))
     found.append(("strip, south", (part_east, 0.0, block_xl, height / 2)))
     levels = sorted({box[1] for box in banks} | {box[3] for box in banks})

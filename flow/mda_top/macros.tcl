@@ -53,31 +53,34 @@ set inner_x [expr {$notch_x - $margin_x}]
 set inner_y [expr {$notch_y - $margin_y}]
 
 # Channels and halos
-# The gap between the partition columns carries the 84 east-edge pins of each
-# west partition into the band, and the gap between the bank half columns the
-# write bus from one pin channel to the other. Both are sized from their wire
-# counts with a fifth spare and one gcell at each macro edge, and at 40 and
-# 30 um they overflowed (runs/top_floorplan_redesign.rst).
+# The west partitions' 84 east-edge pins face the die's west edge, and their
+# wires drop into the band through the west feed channel, sized from its
+# wire count with a fifth spare and a gcell at each side. Between the
+# partition columns only a plain channel of the two halos is left. The gap
+# between the bank half columns carries the write bus from one pin channel
+# to the other; at 10 and 30 um it overflowed (runs/top_floorplan_redesign.rst).
 set halo 5.0
 set pin_halo 20.0
 set pin_channel 90.0
-set pin_gap 56.0
+set pin_gap 10.0
+set west_feed 46.0
 set bank_gap 50.0
 
 # Partitions
-# Two columns of two against the west edge. Every pin group faces the band
-# between the rows: the north row stands unmirrored, with its pins at the
-# south-east corner, and the south row is mirrored about the horizontal axis.
-# The east column's pins also face the logic strip, and the west column's
-# east-edge pins drop into the band through the gap between the columns.
-set west_x [expr {$core_xl + $halo}]
+# Two columns of two against the west edge, and every pin group faces the
+# band between the rows. The east column's pins also face the logic strip:
+# partition 1 stands unmirrored, with its pins at its south-east corner, and
+# partition 2 is mirrored about the horizontal axis. The west column is the
+# east column mirrored about the vertical axis, so that its east-edge pins
+# face the west feed channel and no wide channel is left between partitions.
+set west_x [expr {$core_xl + $west_feed + $halo}]
 set east_x [expr {$west_x + $part_width + $pin_gap}]
 set south_y [expr {$core_yl + $halo}]
 set north_y [expr {$core_yh - $halo - $part_height}]
 set band [expr {$north_y - $south_y - $part_height}]
-set place(0) [list $west_x $north_y R0]
+set place(0) [list $west_x $north_y MY]
 set place(1) [list $east_x $north_y R0]
-set place(3) [list $west_x $south_y MX]
+set place(3) [list $west_x $south_y R180]
 set place(2) [list $east_x $south_y MX]
 dict for {index inst} $parts {
   lassign $place($index) x y orient
