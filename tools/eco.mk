@@ -83,12 +83,13 @@ route-eco: synth-eco
 views-eco: route-eco
 	+$(eco_corr_make) -o $(ECO_B)/final.odb views
 
-# The top keeps its netlist and layout, database included, and its GDS is
-# merged again with the ECO partition's. Copies are renewed only when they differ, so that make's
+# The top keeps its netlist and layout, database and parasitics included, and
+# its GDS is merged again with the ECO partition's. Copies are renewed only when they differ, so that make's
 # dates follow content.
 ECO_TOP_COPIES = $(ECO_FROZEN_TOP)/synth.v:$(ECO_TOP_B)/synth.v $(ECO_FROZEN_TOP)/final.def:$(ECO_TOP_B)/final.def \
   $(ECO_FROZEN_TOP)/final.odb:$(ECO_TOP_B)/final.odb $(ECO_FROZEN_TOP)/final.v:$(ECO_TOP_B)/final.v \
-  $(ECO_FROZEN_TOP_RESULTS)/6_final.def:$(ECO_TOP_RESULTS)/6_final.def
+  $(ECO_FROZEN_TOP_RESULTS)/6_final.def:$(ECO_TOP_RESULTS)/6_final.def \
+  $(ECO_FROZEN_TOP_RESULTS)/6_final.spef:$(ECO_TOP_RESULTS)/6_final.spef
 gds-top-eco: views-eco $(ECO_TOP_B)/frozen_start.def
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_B)/flow/logs/ihp-sg13g2/mda_top/base
 	$(foreach pair,$(ECO_TOP_COPIES),cmp -s $(subst :, ,$(pair)) || cp $(subst :, ,$(pair));)
