@@ -10,9 +10,10 @@ registers are specified in ``interface.rst``. This page covers what chip
 integration needs beyond it.
 
 Every figure below names its run, so that a later run can replace it.
-``pre_release`` is a clean rebuild of both levels at commit b5b7315, with the
-top's current floorplan. Its figures are read from its final DEFs, from the
-pin order files written from them, and from its sign-off outputs.
+``release_1_0`` is the release run, one ``make signoff`` from an empty build
+folder at the release commit (``runs/release_1_0.rst``). Its figures are read
+from its final DEFs, from the pin order files written from them, and from its
+sign-off outputs and clock report.
 
 Hand-off files
 --------------
@@ -78,7 +79,7 @@ Outline
 -------
 
 The block is an L, a rectangle without its north-east quarter, where the
-corner-turn buffer of the azimuth FFT engine sits. In ``pre_release`` the
+corner-turn buffer of the azimuth FFT engine sits. In ``release_1_0`` the
 outline is W 2,942.88 x H 2,226.42 um, and the notch is x > 1,471.44 um and
 y > 1,113.21 um. The outline may still change before tape-out, so take the
 current one from ``pin_order.txt``, whose first lines give the DEF's corners
@@ -90,7 +91,7 @@ layer carries the L, so a placer can abut the neighbour in the notch.
 
 The partition is a 588.0 x 1,020.6 um rectangle. The four copies stand two
 by two against the west edge, and the eight banks form a block under the
-notch. In ``pre_release`` the copies are placed as follows (lower left corner
+notch. In ``release_1_0`` the copies are placed as follows (lower left corner
 in um):
 
 .. list-table::
@@ -100,8 +101,8 @@ in um):
      - Position
      - Orientation
    * - ``u_corr0``
-     - 16.52, 1,189.48
-     - N
+     - 62.52, 1,189.48
+     - FN (mirrored about the vertical axis)
    * - ``u_corr1``
      - 660.52, 1,189.48
      - N
@@ -109,8 +110,8 @@ in um):
      - 660.52, 16.34
      - FS (mirrored about the horizontal axis)
    * - ``u_corr3``
-     - 16.52, 16.34
-     - FS
+     - 62.52, 16.34
+     - S (turned by 180 degrees)
 
 Pins
 ----
@@ -121,7 +122,7 @@ along the edge from the west or south end, and its position. Supply pins are
 listed as straps. Bus bits run in ascending order along the edge, except
 the test ports, which run from east to west: ``scan_mode``, ``scan_en``,
 ``scan_in[0]`` to ``scan_in[24]``, then ``scan_out[0]`` to ``scan_out[24]``.
-The top's pins in ``pre_release``:
+The top's pins in ``release_1_0``:
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +152,12 @@ pins on the edge itself left the router with violations there
 (``runs/top_routed.rst``). No pin lies on the west, north or outer east
 edge.
 
-The partition's pins form one group at its south-east corner. The copies of
-the south row are mirrored, so there the group lies at the copy's north-east
-corner, and every group faces the band between the two rows.
+The partition's pins form one group at its south-east corner. The copies
+stand in four orientations, so that every group faces the band between the
+two rows: at ``u_corr1``'s south-east corner, ``u_corr2``'s north-east,
+``u_corr0``'s south-west and ``u_corr3``'s north-west. The 84 east-edge pins
+of the west copies therefore face the die's west edge, across a 46 um feed
+channel.
 
 .. list-table::
    :header-rows: 1
@@ -184,17 +188,17 @@ Clocks and resets
      - Source
      - Function
      - Shift
-     - Latency at the registers (``pre_release``, slow / fast)
+     - Latency at the registers (``release_1_0``, slow / fast)
    * - ``clk``
      - the chip's core clock, on the notch edge
      - 8.503 ns (117.6 MHz)
      - 40 ns
-     - 2.603 / 1.048 ns mean, skew 0.591 / 0.152 ns
+     - 2.262 / 0.917 ns mean, skew 0.485 / 0.135 ns
    * - ``rp_clk``
      - the register port master, on the south edge
      - 20 ns, asynchronous to ``clk``
      - 40 ns
-     - 0.399 ns mean (slow), 117 registers
+     - 0.335 / 0.152 ns mean, 117 registers
 
 ``clk`` drives every core register, the eight banks and the four
 partitions, whose own trees add about 1.2 ns at the slow corner
@@ -303,7 +307,7 @@ Scan
 then bypassed after their last flop and every clock gate is forced on. Shift
 runs with ``scan_en`` = 1 at 40 ns on both clock ports. Every flop except the
 SRAM contents is on one of 25 chains, whose ports are on the south edge
-under partition 2 (lengths from the scan stitch of ``pre_release``, the same
+under partition 2 (lengths from the scan stitch of ``release_1_0``, the same
 as in ``runs/scan_shift.rst``).
 
 .. list-table::
@@ -335,7 +339,7 @@ Power
 
 The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The top's supply
 pins are its TopMetal2 straps, 10 um wide, in ``VDD`` and ``VSS`` pairs at
-a 60 um pitch, running east to west across the die. In ``pre_release`` there
+a 60 um pitch, running east to west across the die. In ``release_1_0`` there
 are 37 straps of each supply, centred at y = 18.21 + 60 k um for ``VSS`` and
 y = 48.21 + 60 k um for ``VDD`` (k from 0 to 36). Every strap starts at the
 west edge. Those of the north half end at the notch's east-facing edge, and
@@ -358,11 +362,11 @@ them comes on top of these figures.
    * - Level
      - Fed at
      - Share
-     - ``VDD`` / ``VSS`` (``pre_release``)
+     - ``VDD`` / ``VSS`` (``release_1_0``)
    * - ``mda_top``
      - TopMetal2 strap ends at the die edge
      - 2%
-     - 0.149% / 0.167%
+     - 0.146% / 0.170%
    * - ``mda_corr``
      - its TopMetal1 straps
      - 1%

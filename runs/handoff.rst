@@ -1,6 +1,149 @@
 Hand-off of both levels
 =======================
 
+Release 1.0
+-----------
+
+The last step of ``release_1_0`` (``runs/release_1_0.rst``, commit 060545b)
+is ``make handoff``, which gathered every item of both levels, frozen and
+after the ECO, from that run's build into ``build/handoff/frozen/`` and
+``build/handoff/eco/`` (322 MB each). Every item was built and the views of
+all four pass their check::
+
+    LEF build/handoff/frozen/mda_corr/mda_corr.lef: 150 pins (148 signal), outline of 1 rectangles
+    Liberty build/handoff/frozen/mda_corr/mda_corr_slow.lib (slow): 141 ports with their arcs, mean clock to output 2.357 ns
+    Liberty build/handoff/frozen/mda_corr/mda_corr_typ.lib (typ): 141 ports with their arcs, mean clock to output 1.490 ns
+    Liberty build/handoff/frozen/mda_corr/mda_corr_fast.lib (fast): 141 ports with their arcs, mean clock to output 0.997 ns
+    PASS views of build/handoff/frozen/mda_corr/mda_corr.lef
+    Liberty build/handoff/eco/mda_corr/mda_corr_slow.lib (slow): 141 ports with their arcs, mean clock to output 2.360 ns
+    Liberty build/handoff/eco/mda_corr/mda_corr_fast.lib (fast): 141 ports with their arcs, mean clock to output 0.998 ns
+    PASS views of build/handoff/eco/mda_corr/mda_corr.lef
+    LEF build/handoff/frozen/mda_top/mda_top.lef: 217 pins (215 signal), outline of 2 rectangles
+    Liberty build/handoff/frozen/mda_top/mda_top_slow.lib (slow): 198 ports with their arcs, mean clock to output 2.743 ns
+    Liberty build/handoff/frozen/mda_top/mda_top_typ.lib (typ): 198 ports with their arcs, mean clock to output 1.769 ns
+    Liberty build/handoff/frozen/mda_top/mda_top_fast.lib (fast): 198 ports with their arcs, mean clock to output 1.161 ns
+    PASS views of build/handoff/frozen/mda_top/mda_top.lef
+    PASS views of build/handoff/eco/mda_top/mda_top.lef
+
+Each Liberty view is written in a layout session of its own with one
+corner's libraries loaded, so the fast view carries fast delays (0.997 ns of
+mean clock to output in the partition against 2.357 ns slow).
+
+The ECO keeps the ports. The pin order files of each level (edge, layer,
+order and position of every pin) and the partition's port budgets are byte
+for byte the same before and after it. The top's outline in both::
+
+    mda_top: outline (0, 0) (0, 2226.42) (1471.44, 2226.42) (1471.44, 1113.21) (2942.88, 1113.21) (2942.88, 0)
+
+Before and after the ECO, written by ``scripts/handoff_figures.py`` into
+``build/handoff/figures.rst`` and copied here. Slack is the worst of each
+mode and corner, in ns, from the sign-off reports; the drop is the worst
+static drop against 1.2 V. The top is OPEN on its die-area goal only, before
+and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mda_corr`` frozen
+     - ``mda_corr`` eco
+     - ``mda_top`` frozen
+     - ``mda_top`` eco
+   * - verdict
+     - PASS
+     - PASS
+     - OPEN
+     - OPEN
+   * - setup func slow (ns)
+     - +1.293
+     - +1.293
+     - +1.117
+     - +1.117
+   * - setup func typ (ns)
+     - +2.447
+     - +2.446
+     - +2.326
+     - +2.326
+   * - setup func fast (ns)
+     - +2.889
+     - +2.889
+     - +2.921
+     - +2.921
+   * - hold func slow (ns)
+     - +0.302
+     - +0.302
+     - +0.290
+     - +0.290
+   * - hold func typ (ns)
+     - +0.169
+     - +0.169
+     - +0.185
+     - +0.185
+   * - hold func fast (ns)
+     - +0.088
+     - +0.088
+     - +0.103
+     - +0.103
+   * - setup shift slow (ns)
+     - +23.327
+     - +23.327
+     - +7.135
+     - +7.135
+   * - setup shift typ (ns)
+     - +24.332
+     - +24.332
+     - +7.681
+     - +7.681
+   * - setup shift fast (ns)
+     - +24.918
+     - +24.918
+     - +7.981
+     - +7.981
+   * - hold shift slow (ns)
+     - +0.302
+     - +0.302
+     - +0.290
+     - +0.290
+   * - hold shift typ (ns)
+     - +0.169
+     - +0.169
+     - +0.185
+     - +0.185
+   * - hold shift fast (ns)
+     - +0.088
+     - +0.088
+     - +0.103
+     - +0.103
+   * - IR drop VDD
+     - 0.061%
+     - 0.061%
+     - 0.146%
+     - 0.146%
+   * - IR drop VSS
+     - 0.049%
+     - 0.049%
+     - 0.170%
+     - 0.170%
+
+Worst paths and drops, from the hand-off's copies of the sign-off reports,
+the same before and after the ECO::
+
+    mda_top  func slow setup  u_bank2.u_sram -> u_bank2.rd_data[1]$_DFF_P_                         +1.1166
+    mda_top  func fast hold   rp_wdata[12] (input) -> u_rp_frontend.wdata_pin[12]$_DFF_PP0_         +0.1026
+    mda_corr func slow setup  u_peak.right_q[2]$_DFFE_PN0P_ -> u_peak.curvature_q[31]$_DFFE_PN0P_  +1.2933
+    mda_corr func fast hold   rd_a_data[15] (input) -> rd_a_data_q[15]$_DFF_PN0_                   +0.0880
+
+    mda_top   VDD  Worstcase IR drop: 1.75e-03 V   Percentage drop  : 0.15 %
+    mda_top   VSS  Worstcase IR drop: 2.04e-03 V   Percentage drop  : 0.17 %
+    mda_corr  VDD  Worstcase IR drop: 7.36e-04 V   Percentage drop  : 0.06 %
+    mda_corr  VSS  Worstcase IR drop: 5.89e-04 V   Percentage drop  : 0.05 %
+
+The sections below record the first run of the target, on the ``release_1``
+build, where the target and its checks were first tried.
+
+First hand-off, from ``release_1``
+----------------------------------
+
 ``make handoff THREADS=2`` gathered both levels of the frozen design from the
 ``release_1`` build (``runs/release_1.rst``, commit ef89a90) into
 ``build/handoff/frozen/``, and tried the same for the ECO. It ran on the
@@ -10,7 +153,7 @@ the views of both levels pass their check. The ECO's items fail where their
 sources do not exist yet, which is what the target must do (see the end).
 
 The top's LEF blocked the notch
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first LEF of the top, written by ``make views-mda_top`` as the partition's
 is, had its blockages over the whole bounding box on every layer, the notch
@@ -56,7 +199,7 @@ views are the same files that ``make views-mda_top`` writes in a scratch
 build folder. The LEF of the top is 0.12 MB and each Liberty view 0.65 MB.
 
 Frozen figures
---------------
+~~~~~~~~~~~~~~
 
 The reports are sign-off's from ``release_1``. The hand-off holds each
 report to its database: the SHA-256 of the delivered DEF and GDS must be
@@ -84,7 +227,7 @@ And from the IR reports::
     mda_corr  VSS  Worstcase IR drop: 5.90e-04 V   Percentage drop  : 0.05 %
 
 Before and after the ECO
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/handoff_figures.py`` writes this table into
 ``build/handoff/figures.rst`` at the end of every ``make handoff``, with
@@ -182,7 +325,7 @@ partitions had its GDS but no sign-off run.
      - not yet in
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The target failed, as it must, on every ECO item without a source. For the
 ECO partition these were its SPEF, timing and IR reports and its sign-off
@@ -214,7 +357,7 @@ Not checked here:
   held to any rule.
 
 Checks seen to fail
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Each script that checks something was run once on a bad input and failed:
 
