@@ -237,13 +237,40 @@ What failed or was not checked
 - The frozen database has no spare gates beside ``peak_finder``, though the
   specification says it does. The ECO used new cells instead.
 - The top is not signed off: ``mda_top_eco`` fails its die area goal with
-  the frozen outline, and no pending row covers that name.
+  the frozen outline, and no pending row covers that name. (Later, at
+  a3a8132, ``signoff/pending`` gained the row
+  ``mda_top_eco:goals:die_area_um2``; see the end of this record.)
 - The top has no ``[frozen]`` table, as explained above. Byte equality of its
   netlist and DEF with the frozen ones stands in for it. The first whole run
-  of the top was stopped after the error.
+  of the top was stopped after the error. (Later, at a3a8132, the table came
+  back with the frozen top's routed layout ahead of its fill cells as its
+  start; see the end of this record.)
 - The SPEF of the ECO (``build/mda_corr_eco/final.spef``) comes from the
   kit's one nominal extraction rule file, as the frozen partition's does. The
   per-corner SPEFs that flat timing reads are those of the sign-off run.
 - ``cones.py`` compares functions over random vectors, not by proof. The
   proofs are sign-off's ``equiv`` and ``rtl`` checks, which passed.
 - The kit's DRC density rules were not checked, as at the frozen sign-off.
+
+In release 1.0
+--------------
+
+Since these runs, ``signoff/mda_top_eco.toml`` has a ``[frozen]`` table again.
+Its start is ``build/mda_top_eco/frozen_start.def``, written from the frozen
+top's routed database ahead of its fill cells (``5_2_route.odb``), since
+sign-off refuses a start that is the final layout itself. The table keeps
+ports, netlist, clock tree, logic, placement, pins, pin order and outline;
+the fill cells are the only cells added after that start. The die-area miss
+of the ECO top stands in ``signoff/pending`` under its own name.
+
+``release_1_0`` (``runs/release_1_0.rst``, commit 060545b) ran the ECO on the
+release's frozen partition, which has the SRAM hold margin and so differs
+from the one above. It added 3 cells, removed 1, moved none and rerouted 11
+nets (3 new, 1 removed), and its verdicts were::
+
+    SIGNOFF PASS mda_corr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN mda_top_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
+with ``PASS frozen 8 of 8`` at the top. Flat timing with the ECO partitions
+was clean in both modes at both corners, with the same worst slacks as
+before the ECO (setup +1.115 ns and hold +0.060 ns in the functional mode).

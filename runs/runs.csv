@@ -40,12 +40,12 @@ top_place_w3046_committed,2026-12-21,2659a4d (branch floorplan-52),mda_top,globa
 top_signoff_timing_1,2026-12-21,uncommitted,mda_top,sign-off timing,0.957,0.000,-1.565,,,,,FAIL slack and electrical: scan_in[4:8] without port buffer (hold -0.017 fast); shift SDC timed the rp_clk/clk crossing for hold (runs/top_routed.rst)
 top_signoff_timing_2,2026-12-21,uncommitted,mda_top,sign-off timing,0.930,0.000,0.017,,,,,PARTIAL with 8 groups passed (runs/top_signoff.rst)
 top_signoff_layout_1,2026-12-21,uncommitted,mda_top,sign-off layout,,,,,0,408030,,PARTIAL with 7 groups passed; IR drop 0.19% (2.23 mV); 76.1 mW (runs/top_signoff.rst)
-top_signoff_1,2026-12-21,uncommitted,mda_top,whole sign-off,0.930,0.000,0.017,2,0,408030,37.9,FAIL on gatesim (final netlist from seed1; frame 0), structure (14 unread inputs, now allowed) and record; drc lvs levels rtl mutants pass (runs/top_signoff.rst)
+top_signoff_1,2026-12-21,uncommitted,mda_top,whole sign-off,0.930,0.000,0.017,2,0,408030,37.9,"FAIL on gatesim (final netlist from seed1; frame 0), structure (14 unread inputs, now allowed) and record; drc lvs levels rtl mutants pass (runs/top_signoff.rst)"
 release_1_corr,2026-12-21,ef89a90,mda_corr,sign-off (whole),1.298,0.000,0.082,0,0,251606,52.1,SIGNOFF PASS with 28 checks; figures recorded (runs/release_1.rst)
 release_1_top,2026-12-21,ef89a90,mda_top,sign-off (whole),0.979,0.000,0.015,0,0,408385,37.2,SIGNOFF PASS with 30 checks; floorplan check fails utilization against 52% (runs/release_1.rst)
 release_1_flat,2026-12-21,ef89a90,mda_top + 4 x mda_corr,flat timing (routed),0.981,0.000,0.015,,,,,both modes at slow and fast pass (runs/release_1.rst)
-release_1_place_corr,2026-12-21,ef89a90,mda_corr,detailed placement,1.021,0.000,-0.192,,,,,placed stage of the release build, ideal clocks (make timing-mda_corr)
-release_1_place_top,2026-12-21,ef89a90,mda_top,detailed placement,0.893,0.000,-0.219,,,,,placed stage of the release build, ideal clocks (make timing-mda_top)
+release_1_place_corr,2026-12-21,ef89a90,mda_corr,detailed placement,1.021,0.000,-0.192,,,,,"placed stage of the release build, ideal clocks (make timing-mda_corr)"
+release_1_place_top,2026-12-21,ef89a90,mda_top,detailed placement,0.893,0.000,-0.219,,,,,"placed stage of the release build, ideal clocks (make timing-mda_top)"
 eco_corr_signoff_1,2026-12-21,8266011 (ECO scripts not yet committed),mda_corr_eco,sign-off (whole),1.298,0.000,0.082,,0,251621,52.1,ECO of the invalid mark: 3 cells added 1 removed 0 moved 11 nets rerouted; SIGNOFF FAIL on record only (no runs/signoff.csv row) (runs/eco_layout.rst)
 eco_corr_signoff_2,2026-12-21,8266011 (ECO scripts not yet committed),mda_corr_eco,sign-off (whole),1.298,0.000,0.082,,0,251621,52.1,SIGNOFF PASS with 30 checks; frozen and goals pass; figures recorded (runs/eco_layout.rst)
 eco_flat_1,2026-12-21,8266011 (ECO scripts not yet committed),mda_top + 4 x mda_corr_eco,flat timing (routed),0.981,0.000,0.015,,,,,both modes at slow and fast pass with the ECO partition (runs/eco_layout.rst)
@@ -57,3 +57,15 @@ top_fp_D2,2026-12-21,394168a (scripts as in runs/top_floorplan_redesign.rst),mda
 top_fp_D3,2026-12-21,4266a71,mda_top,routed and streamed,1.052,0.000,0.077,189,0,410853,42.4,adopted floorplan; gaps of 56 and 50 um; 189 tracks over adjusted capacity with free tracks (runs/top_floorplan_redesign.rst)
 top_fp_D3_signoff,2026-12-21,b5b7315,mda_top,sign-off (no function checks),1.060,0.000,0.074,,0,410970,42.4,layout timing drc lvs levels pass after the reset removal step; goals fail on die area (pending); flat timing clean (runs/top_floorplan_redesign.rst)
 top_fp_D4,2026-12-21,5a63d54 (macros.tcl as committed next),mda_top,routed and streamed,1.129,0.000,0.106,3,0,408461,42.1,west column mirrored; 46 um west feed channel and 10 um between the columns; 3 tracks over adjusted capacity (runs/top_floorplan_redesign.rst)
+release_1_0_corr,2026-12-21,060545b,mda_corr,sign-off (whole),1.293,0.000,0.088,,0,252047,52.2,SIGNOFF PASS with 29 checks; --release PASS with 30 (runs/release_1_0.rst)
+release_1_0_top,2026-12-21,060545b,mda_top,sign-off (whole),1.117,0.000,0.103,,0,407142,42.0,SIGNOFF OPEN with 29 checks passed and the die-area goal open (pending); floorplan check fails utilization against 52% (runs/release_1_0.rst)
+release_1_0_flat,2026-12-21,060545b,mda_top + 4 x mda_corr,flat timing (routed),1.115,0.000,0.060,,,,,both modes at slow and fast pass (runs/release_1_0.rst)
+release_1_0_corr_eco,2026-12-21,060545b,mda_corr_eco,sign-off (whole),1.293,0.000,0.088,,0,252062,52.2,SIGNOFF PASS with 30 checks; 3 cells added 1 removed 0 moved 11 nets rerouted (runs/release_1_0.rst)
+release_1_0_top_eco,2026-12-21,060545b,mda_top_eco,sign-off (whole),1.117,0.000,0.103,,0,407142,42.0,SIGNOFF OPEN with 30 checks passed and the die-area goal open (pending) (runs/release_1_0.rst)
+release_1_0_flat_eco,2026-12-21,060545b,mda_top + 4 x mda_corr_eco,flat timing (routed),1.115,0.000,0.060,,,,,both modes at slow and fast pass (runs/release_1_0.rst)
+release_1_0_release_corr,2026-12-21,060545b,mda_corr,sign-off --release,1.293,0.000,0.088,,0,252047,52.2,SIGNOFF PASS with 30 checks on the release_1_0 build (runs/release_1_0.rst)
+release_1_0_release_top,2026-12-21,060545b,mda_top,sign-off --release,1.117,0.000,0.103,,0,407142,42.0,SIGNOFF FAIL on the die-area goal alone with 30 checks passed; a pending row holds nothing open under --release (runs/release_1_0.rst)
+release_1_0_release_corr_eco,2026-12-21,060545b,mda_corr_eco,sign-off --release,1.293,0.000,0.088,,0,252062,52.2,SIGNOFF PASS with 31 checks on the release_1_0 build (runs/release_1_0.rst)
+release_1_0_release_top_eco,2026-12-21,060545b,mda_top_eco,sign-off --release,1.117,0.000,0.103,,0,407142,42.0,SIGNOFF FAIL on the die-area goal alone with 31 checks passed (runs/release_1_0.rst)
+release_1_0_place_corr,2026-12-21,060545b,mda_corr,detailed placement,1.021,0.000,-0.192,,,,,"placed stage of the release build, ideal clocks (make timing-mda_corr)"
+release_1_0_place_top,2026-12-21,060545b,mda_top,detailed placement,0.589,0.000,-0.254,,,,,"placed stage of the release build, ideal clocks (make timing-mda_top)"
