@@ -67,9 +67,10 @@ load_ff = 10
 figure = "bench_patch_cycles"
 max = 5171
 
-# Outline at RTL freeze: 52% utilization of the area left by the banks, the
-# partitions, their halos and the notch, as the die's bounding box
-# (W 2,843 x H 2,207.52 um, notch included).
+# Outline at 52% utilization of the area left by the banks, the partitions,
+# their halos and the notch, as the die's bounding box with the notch
+# included: 407,142 um2 of cells need 782,965 um2 of free area, which with
+# release 1.0's core margins and halos is W 2,831 x H 2,226.42 um.
 [[goal]]
 figure = "die_area_um2"
-max = 6280000
+max = 6300000
