@@ -113,3 +113,11 @@ signoff-eco: gds-top-eco
 flat-timing-eco:
 	+$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat_eco CORR_SIGNOFF=build/signoff/mda_corr_eco \
 	  TOP_SIGNOFF=build/signoff/mda_top_eco FLAT_CORR_LEF=$(ECO_B)/views/mda_corr.lef
+
+# Scan shift and four-state runs on the ECO's netlists. The ECO keeps the
+# partition's chains, so the frozen stitch reports still describe them.
+ECO_SCAN = SCAN_NETLIST_mda_corr=$(ECO_B)/final.v SCAN_NETLIST_mda_top=$(ECO_TOP_B)/final.v SCAN_DIR=build/scan_eco
+scan-shift-eco-%: gds-top-eco
+	+$(MAKE) --no-print-directory scan-shift-$* $(ECO_SCAN)
+xprop-eco-%: gds-top-eco
+	+$(MAKE) --no-print-directory xprop-$* $(ECO_SCAN)
