@@ -366,7 +366,8 @@ check-final-%:
 # the project's own checks. Every step runs, and the target fails if any did.
 SIGNOFF_STEPS = signoff-mda_corr views-mda_corr signoff-mda_top views-mda_top check-power-sources \
   flat-timing clock-report scan-shift-mda_corr scan-shift-mda_top xprop-mda_corr xprop-mda_top \
-  check-final-mda_corr check-final-mda_top signoff-eco flat-timing-eco handoff
+  check-final-mda_corr check-final-mda_top signoff-eco flat-timing-eco \
+  scan-shift-eco-mda_corr scan-shift-eco-mda_top xprop-eco-mda_corr xprop-eco-mda_top handoff
 .PHONY: signoff
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

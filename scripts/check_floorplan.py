@@ -210,10 +210,10 @@ free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
 utilization = 100.0 * cell_area / free
 target = targets["utilization_pct"]
 if args.stage == "placed":
-    # The tree and the repairs after placement add 15 to 20% to the cell area
-    low, high = target / 1.20, target + 0.5
+    # The tree and the repairs after placement add about 3% to the cell area
+    low, high = target / 1.04, target + 0.5
 else:
-    low, high = target - 2.0, target + 2.0
+    low, high = target, target + 2.0
 report("utilization", low <= utilization <= high,
        f"{utilization:.1f}% of {free:.0f} um2 ({cell_area:.0f} um2 of cells), {low:.1f} to {high:.1f}% wanted")
 
