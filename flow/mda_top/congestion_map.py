@@ -130,15 +130,20 @@ def regions():
     banks = sorted((box[:4] for box in macros if box[4]), key=lambda box: (box[1], box[0]))
     part_west = min(box[2] for box in parts)
     part_east = max(box[2] for box in parts)
-    part_gap_end = min(box[0] for box in parts if box[0] > part_west)
-    band = (0.0, max(box[3] for box in parts if box[1] < height / 4), part_east,
-            min(box[1] for box in parts if box[1] > height / 4))
     block_xl = min(box[0] for box in banks)
     block_xh = max(box[2] for box in banks)
     block_yh = max(box[3] for box in banks)
     half_gap = (max(box[2] for box in banks if box[0] == block_xl), min(box[0] for box in banks if box[0] > block_xl))
-    found = [("band", band), ("west feed channel", (0.0, 0.0, min(box[0] for box in parts), height)),
-             ("gap between the columns", (part_west, 0.0, part_gap_end, height))]
+    found = []
+    if part_west < part_east:
+        part_gap_end = min(box[0] for box in parts if box[0] > part_west)
+        band = (0.0, max(box[3] for box in parts if box[1] < height / 4), part_east,
+                min(box[1] for box in parts if box[1] > height / 4))
+        found += [("band", band), ("west feed channel", (0.0, 0.0, min(box[0] for box in parts), height)),
+                  ("gap between the columns", (part_west, 0.0, part_gap_end, height))]
+    else:
+        # One column: the pin edges face the strip, 20 um of which is counted apart
+        found.append(("partition pin edges", (part_east, 0.0, part_east + 20.0, height)))
     found.append(("strip, north", (part_east, height / 2, width / 2, height)))
     found.append(("strip, south", (part_east, 0.0, block_xl, height / 2)))
     levels = sorted({box[1] for box in banks} | {box[3] for box in banks})
