@@ -7,10 +7,6 @@ SHELL = /bin/bash
 
 LEVEL ?= mda_corr
 PROJECT_ROOT := $(CURDIR)
-# Floorplan arrangement of both levels: D, the adopted one, or the candidate E
-# (doc/spec.rst, section Floorplan budget). A stage's hash holds the choice,
-# so that switching it redoes the floorplan and all that follows.
-export FLOORPLAN ?= D
 B = build/$(LEVEL)
 export PROJECT_ROOT
 export LEVEL_BUILD := $(PROJECT_ROOT)/build/$(LEVEL)
@@ -45,22 +41,19 @@ stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(CONFIG) WORK_HOME=$(LEVEL_BUILD)/flow $(FLOW_TOOL_ARGS)
 
 # Stage stamps
-# $(call stamp,FILES,SECTIONS,TEXT) writes a hash of the files, of the named
-# sections of the level's config.mk and of the text, and touches the stamp
-# only when the hash changes, so that make's dates follow content.
+# $(call stamp,FILES,SECTIONS) writes a hash of the files and of the named
+# sections of the level's config.mk, and touches the stamp only when the hash
+# changes, so that make's dates follow content.
 STAGE_HEADERS = Design|Libraries|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing
 config_sections = awk '/^\# ($(STAGE_HEADERS))$$/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(CONFIG)
 define stamp
 	@mkdir -p $(@D)
-	@{ cat $(1) /dev/null; $(call config_sections,$(2)); printf '%s' '$(3)'; } | sha256sum > $@.new
+	@{ cat $(1) /dev/null; $(call config_sections,$(2)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE
 FORCE:
-
-# Floorplan targets of a level for the chosen arrangement
-floorplan_targets = flow/$(1)/targets$(if $(filter-out D,$(FLOORPLAN)),_$(FLOORPLAN)).toml
 
 # The test command of continuous integration (README)
 .PHONY: test test-function test-cases
@@ -116,8 +109,7 @@ equiv: $(B)/equiv/passed
 early: $(B)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def
 check-floorplan: $(B)/placed.def
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(B)/placed.def --config $(CONFIG) \
-	  --targets $(call floorplan_targets,$(LEVEL))
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(B)/placed.def --config $(CONFIG)
 picture: runs/$(LEVEL)_placed.png
 timing: $(B)/place_timing.rpt
 
@@ -126,7 +118,7 @@ timing: $(B)/place_timing.rpt
 # which must also reject its deliberately bad case.
 ci: place equiv early check-floorplan
 	if python3 scripts/check_floorplan.py --level $(LEVEL) --def tests/cases/$(LEVEL)_bad_floorplan.def \
-	    --config $(CONFIG) --targets $(call floorplan_targets,$(LEVEL)); then echo "floorplan check passed a bad floorplan"; exit 1; fi
+	    --config $(CONFIG); then echo "floorplan check passed a bad floorplan"; exit 1; fi
 	echo "floorplan check rejected its bad case, as it must"
 ci-corr: ci-mda_corr
 	@echo "partition CI passed"
@@ -172,9 +164,9 @@ $(B)/synth.v: $(B)/synth.hash
 # Floorplan: netlist into the flow, scan swap, pins, SRAM, grid
 FLOORPLAN_SOURCES = $(B)/synth.hash $(FUNC_SDC) tools/tools.mk flow/common/tracks.tcl flow/common/fastroute.tcl \
   flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl $(wildcard flow/$(LEVEL)/macros.tcl) flow/scan/swap.tcl \
-  flow/hooks/keep_registers.tcl $(MACRO_LAYOUT_VIEWS) $(FLOORPLAN_SCRIPTS)
+  flow/hooks/keep_registers.tcl $(MACRO_LAYOUT_VIEWS)
 $(B)/floorplan.hash: $(B)/synth.hash FORCE
-	$(call stamp,$(FLOORPLAN_SOURCES),Design|Libraries|Floorplan,$(filter-out D,$(FLOORPLAN)))
+	$(call stamp,$(FLOORPLAN_SOURCES),Design|Libraries|Floorplan)
 
 $(B)/floorplan.odb: $(B)/floorplan.hash $(B)/synth.v
 	mkdir -p $(RESULTS)
@@ -368,12 +360,11 @@ check-power-sources:
 
 # Final floorplan check of a routed level
 check-final-%:
-	python3 scripts/check_floorplan.py --level $* --def build/$*/final.def --config flow/$*/config.mk --stage final \
-	  --targets $(call floorplan_targets,$*)
+	python3 scripts/check_floorplan.py --level $* --def build/$*/final.def --config flow/$*/config.mk --stage final
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks. Every step runs, and the target fails if any did.
-SIGNOFF_STEPS = signoff-mda_corr views-mda_corr signoff-mda_top views-mda_top check-power-sources \
+SIGNOFF_STEPS = signoff-mda_corr views-mda_corr gds-mda_top check-power-sources signoff-mda_top views-mda_top \
   flat-timing clock-report scan-shift-mda_corr scan-shift-mda_top xprop-mda_corr xprop-mda_top \
   check-final-mda_corr check-final-mda_top signoff-eco flat-timing-eco \
   scan-shift-eco-mda_corr scan-shift-eco-mda_top xprop-eco-mda_corr xprop-eco-mda_top handoff

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of routing tracks taken by local and by through nets over the top level's logic."""
+"""Share of routing tracks taken by local and by through nets over the logic of a top with its partitions in two rows (release 1.0)."""
 import argparse
 import os
 import re

@@ -13,16 +13,16 @@ sources.VDD = [
   ["TopMetal2", 1.0, 1488.21], ["TopMetal2", 1.0, 1548.21], ["TopMetal2", 1.0, 1608.21], ["TopMetal2", 1.0, 1668.21],
   ["TopMetal2", 1.0, 1728.21], ["TopMetal2", 1.0, 1788.21], ["TopMetal2", 1.0, 1848.21], ["TopMetal2", 1.0, 1908.21],
   ["TopMetal2", 1.0, 1968.21], ["TopMetal2", 1.0, 2028.21], ["TopMetal2", 1.0, 2088.21], ["TopMetal2", 1.0, 2148.21],
-  ["TopMetal2", 1.0, 2208.21], ["TopMetal2", 1468.44, 1128.21], ["TopMetal2", 1468.44, 1188.21], ["TopMetal2", 1468.44, 1248.21],
-  ["TopMetal2", 1468.44, 1308.21], ["TopMetal2", 1468.44, 1368.21], ["TopMetal2", 1468.44, 1428.21], ["TopMetal2", 1468.44, 1488.21],
-  ["TopMetal2", 1468.44, 1548.21], ["TopMetal2", 1468.44, 1608.21], ["TopMetal2", 1468.44, 1668.21], ["TopMetal2", 1468.44, 1728.21],
-  ["TopMetal2", 1468.44, 1788.21], ["TopMetal2", 1468.44, 1848.21], ["TopMetal2", 1468.44, 1908.21], ["TopMetal2", 1468.44, 1968.21],
-  ["TopMetal2", 1468.44, 2028.21], ["TopMetal2", 1468.44, 2088.21], ["TopMetal2", 1468.44, 2148.21], ["TopMetal2", 1468.44, 2208.21],
-  ["TopMetal2", 2941.88, 48.21], ["TopMetal2", 2941.88, 108.21], ["TopMetal2", 2941.88, 168.21], ["TopMetal2", 2941.88, 228.21],
-  ["TopMetal2", 2941.88, 288.21], ["TopMetal2", 2941.88, 348.21], ["TopMetal2", 2941.88, 408.21], ["TopMetal2", 2941.88, 468.21],
-  ["TopMetal2", 2941.88, 528.21], ["TopMetal2", 2941.88, 588.21], ["TopMetal2", 2941.88, 648.21], ["TopMetal2", 2941.88, 708.21],
-  ["TopMetal2", 2941.88, 768.21], ["TopMetal2", 2941.88, 828.21], ["TopMetal2", 2941.88, 888.21], ["TopMetal2", 2941.88, 948.21],
-  ["TopMetal2", 2941.88, 1008.21], ["TopMetal2", 2941.88, 1068.21],
+  ["TopMetal2", 1.0, 2208.21], ["TopMetal2", 1404.84, 1128.21], ["TopMetal2", 1404.84, 1188.21], ["TopMetal2", 1404.84, 1248.21],
+  ["TopMetal2", 1404.84, 1308.21], ["TopMetal2", 1404.84, 1368.21], ["TopMetal2", 1404.84, 1428.21], ["TopMetal2", 1404.84, 1488.21],
+  ["TopMetal2", 1404.84, 1548.21], ["TopMetal2", 1404.84, 1608.21], ["TopMetal2", 1404.84, 1668.21], ["TopMetal2", 1404.84, 1728.21],
+  ["TopMetal2", 1404.84, 1788.21], ["TopMetal2", 1404.84, 1848.21], ["TopMetal2", 1404.84, 1908.21], ["TopMetal2", 1404.84, 1968.21],
+  ["TopMetal2", 1404.84, 2028.21], ["TopMetal2", 1404.84, 2088.21], ["TopMetal2", 1404.84, 2148.21], ["TopMetal2", 1404.84, 2208.21],
+  ["TopMetal2", 2814.68, 48.21], ["TopMetal2", 2814.68, 108.21], ["TopMetal2", 2814.68, 168.21], ["TopMetal2", 2814.68, 228.21],
+  ["TopMetal2", 2814.68, 288.21], ["TopMetal2", 2814.68, 348.21], ["TopMetal2", 2814.68, 408.21], ["TopMetal2", 2814.68, 468.21],
+  ["TopMetal2", 2814.68, 528.21], ["TopMetal2", 2814.68, 588.21], ["TopMetal2", 2814.68, 648.21], ["TopMetal2", 2814.68, 708.21],
+  ["TopMetal2", 2814.68, 768.21], ["TopMetal2", 2814.68, 828.21], ["TopMetal2", 2814.68, 888.21], ["TopMetal2", 2814.68, 948.21],
+  ["TopMetal2", 2814.68, 1008.21], ["TopMetal2", 2814.68, 1068.21],
 ]
 sources.VSS = [
   ["TopMetal2", 1.0, 18.21], ["TopMetal2", 1.0, 78.21], ["TopMetal2", 1.0, 138.21], ["TopMetal2", 1.0, 198.21],
@@ -34,14 +34,14 @@ sources.VSS = [
   ["TopMetal2", 1.0, 1458.21], ["TopMetal2", 1.0, 1518.21], ["TopMetal2", 1.0, 1578.21], ["TopMetal2", 1.0, 1638.21],
   ["TopMetal2", 1.0, 1698.21], ["TopMetal2", 1.0, 1758.21], ["TopMetal2", 1.0, 1818.21], ["TopMetal2", 1.0, 1878.21],
   ["TopMetal2", 1.0, 1938.21], ["TopMetal2", 1.0, 1998.21], ["TopMetal2", 1.0, 2058.21], ["TopMetal2", 1.0, 2118.21],
-  ["TopMetal2", 1.0, 2178.21], ["TopMetal2", 1468.44, 1158.21], ["TopMetal2", 1468.44, 1218.21], ["TopMetal2", 1468.44, 1278.21],
-  ["TopMetal2", 1468.44, 1338.21], ["TopMetal2", 1468.44, 1398.21], ["TopMetal2", 1468.44, 1458.21], ["TopMetal2", 1468.44, 1518.21],
-  ["TopMetal2", 1468.44, 1578.21], ["TopMetal2", 1468.44, 1638.21], ["TopMetal2", 1468.44, 1698.21], ["TopMetal2", 1468.44, 1758.21],
-  ["TopMetal2", 1468.44, 1818.21], ["TopMetal2", 1468.44, 1878.21], ["TopMetal2", 1468.44, 1938.21], ["TopMetal2", 1468.44, 1998.21],
-  ["TopMetal2", 1468.44, 2058.21], ["TopMetal2", 1468.44, 2118.21], ["TopMetal2", 1468.44, 2178.21], ["TopMetal2", 2941.88, 18.21],
-  ["TopMetal2", 2941.88, 78.21], ["TopMetal2", 2941.88, 138.21], ["TopMetal2", 2941.88, 198.21], ["TopMetal2", 2941.88, 258.21],
-  ["TopMetal2", 2941.88, 318.21], ["TopMetal2", 2941.88, 378.21], ["TopMetal2", 2941.88, 438.21], ["TopMetal2", 2941.88, 498.21],
-  ["TopMetal2", 2941.88, 558.21], ["TopMetal2", 2941.88, 618.21], ["TopMetal2", 2941.88, 678.21], ["TopMetal2", 2941.88, 738.21],
-  ["TopMetal2", 2941.88, 798.21], ["TopMetal2", 2941.88, 858.21], ["TopMetal2", 2941.88, 918.21], ["TopMetal2", 2941.88, 978.21],
-  ["TopMetal2", 2941.88, 1038.21], ["TopMetal2", 2941.88, 1098.21],
+  ["TopMetal2", 1.0, 2178.21], ["TopMetal2", 1404.84, 1158.21], ["TopMetal2", 1404.84, 1218.21], ["TopMetal2", 1404.84, 1278.21],
+  ["TopMetal2", 1404.84, 1338.21], ["TopMetal2", 1404.84, 1398.21], ["TopMetal2", 1404.84, 1458.21], ["TopMetal2", 1404.84, 1518.21],
+  ["TopMetal2", 1404.84, 1578.21], ["TopMetal2", 1404.84, 1638.21], ["TopMetal2", 1404.84, 1698.21], ["TopMetal2", 1404.84, 1758.21],
+  ["TopMetal2", 1404.84, 1818.21], ["TopMetal2", 1404.84, 1878.21], ["TopMetal2", 1404.84, 1938.21], ["TopMetal2", 1404.84, 1998.21],
+  ["TopMetal2", 1404.84, 2058.21], ["TopMetal2", 1404.84, 2118.21], ["TopMetal2", 1404.84, 2178.21], ["TopMetal2", 2814.68, 18.21],
+  ["TopMetal2", 2814.68, 78.21], ["TopMetal2", 2814.68, 138.21], ["TopMetal2", 2814.68, 198.21], ["TopMetal2", 2814.68, 258.21],
+  ["TopMetal2", 2814.68, 318.21], ["TopMetal2", 2814.68, 378.21], ["TopMetal2", 2814.68, 438.21], ["TopMetal2", 2814.68, 498.21],
+  ["TopMetal2", 2814.68, 558.21], ["TopMetal2", 2814.68, 618.21], ["TopMetal2", 2814.68, 678.21], ["TopMetal2", 2814.68, 738.21],
+  ["TopMetal2", 2814.68, 798.21], ["TopMetal2", 2814.68, 858.21], ["TopMetal2", 2814.68, 918.21], ["TopMetal2", 2814.68, 978.21],
+  ["TopMetal2", 2814.68, 1038.21], ["TopMetal2", 2814.68, 1098.21],
 ]

@@ -23,24 +23,18 @@ export CORNERS = slow fast
 export KEEP_REGISTERS = *peak_end_q* *curv_sign_q* *pk_mark_q*
 
 # Floorplan
-# In arrangement E the partition is wide and low, with every pin on its east
-# edge, so that four copies stack in one column against the top's west edge.
-# Its width gives 52.3% of the free area at the routed cell area of D.
-ifeq ($(FLOORPLAN),E)
+# Wide and low, with every pin on the east edge, so that four copies stack in
+# one column against the top's west edge. The width puts the routed cell
+# area at 52.2% of the free area (doc/spec.rst, section Floorplan budget).
 export DIE_AREA = 0 0 1105.92 540.54
 export CORE_AREA = 9.6 7.56 1096.32 532.98
-FLOORPLAN_SCRIPTS = $(PROJECT_ROOT)/flow/mda_corr/pins_E.tcl
-else
-export DIE_AREA = 0 0 588.0 1020.6
-export CORE_AREA = 9.6 7.56 578.4 1013.04
-endif
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/hooks/keep_registers.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap.tcl
-export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/mda_corr/pins$(if $(filter E,$(FLOORPLAN)),_E).tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/mda_corr/pins.tcl
 export MACRO_PLACE_HALO = 5 5
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mda_corr/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/mda_corr/pdn.tcl

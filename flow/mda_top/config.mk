@@ -35,25 +35,13 @@ export SYNTH_BLACKBOXES = mda_corr
 
 # Floorplan
 # An L: the rectangle W x H without its north-east quarter, where the
-# neighbouring corner-turn buffer sits. The partitions stand two by two against
-# the west edge and the bank block under the notch, with one logic strip
-# between them. H is set by the two partition rows and the band between them,
-# and W by the bank block, the strip and the partitions (doc/spec.rst,
-# section Floorplan; runs/top_floorplan_redesign.rst).
-# The core keeps the same margin from every edge, the notch's included.
-# In arrangement E the four partitions stand in one column against the west
-# edge, and W is set by 53% utilization (doc/spec.rst, section Floorplan
-# budget).
-ifeq ($(FLOORPLAN),E)
+# neighbouring corner-turn buffer sits. The partitions stand in one column
+# against the west edge and the bank block under the notch, with one logic
+# strip between them. H is set by the column, and W by 53% utilization
+# (doc/spec.rst, section Floorplan). The core keeps the same margin from
+# every edge, the notch's included.
 DIE_WIDTH = 2815.68
 DIE_HEIGHT = 2226.42
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_E.tcl
-FLOORPLAN_SCRIPTS = $(TOP_FLOW_DIR)/floorplan_E.tcl $(TOP_FLOW_DIR)/macros_E.tcl
-else
-DIE_WIDTH = 2942.88
-DIE_HEIGHT = 2226.42
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-endif
 CORE_MARGIN_X = 11.52
 CORE_MARGIN_Y = 11.34
 export DIE_AREA = $(shell awk 'BEGIN { w = $(DIE_WIDTH); h = $(DIE_HEIGHT); \
@@ -65,14 +53,14 @@ export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 # The floorplan script places every macro and its halo, so the macro placer
 # keeps no halo of its own around them.
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Placement
-# The top's logic sits closer to its connections at 0.70 than at 0.60, which
-# left two gcell edges of the west channel over capacity.
+# The top's logic sits closer to its connections at 0.70 than at 0.60.
 export PLACE_DENSITY = 0.70
 # The chains are stitched after global placement, so that their wiring does
 # not pull on it. Stitched before it, as in the partition, they left six gcell
@@ -110,7 +98,7 @@ export RESET_SYNCHRONIZERS = u_core_reset u_port_reset
 export RESET_REMOVAL_MARGIN = 0.1
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route$(if $(filter E,$(FLOORPLAN)),_E).tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

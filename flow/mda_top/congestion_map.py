@@ -128,22 +128,13 @@ for row in reversed(range(rows)):
 def regions():
     parts = [boxes[name] for name in ("u_corr0", "u_corr1", "u_corr2", "u_corr3")]
     banks = sorted((box[:4] for box in macros if box[4]), key=lambda box: (box[1], box[0]))
-    part_west = min(box[2] for box in parts)
     part_east = max(box[2] for box in parts)
     block_xl = min(box[0] for box in banks)
     block_xh = max(box[2] for box in banks)
     block_yh = max(box[3] for box in banks)
     half_gap = (max(box[2] for box in banks if box[0] == block_xl), min(box[0] for box in banks if box[0] > block_xl))
-    found = []
-    if part_west < part_east:
-        part_gap_end = min(box[0] for box in parts if box[0] > part_west)
-        band = (0.0, max(box[3] for box in parts if box[1] < height / 4), part_east,
-                min(box[1] for box in parts if box[1] > height / 4))
-        found += [("band", band), ("west feed channel", (0.0, 0.0, min(box[0] for box in parts), height)),
-                  ("gap between the columns", (part_west, 0.0, part_gap_end, height))]
-    else:
-        # One column: the pin edges face the strip, 20 um of which is counted apart
-        found.append(("partition pin edges", (part_east, 0.0, part_east + 20.0, height)))
+    # The pin edges face the strip, and their first 20 um are counted apart
+    found = [("partition pin edges", (part_east, 0.0, part_east + 20.0, height))]
     found.append(("strip, north", (part_east, height / 2, width / 2, height)))
     found.append(("strip, south", (part_east, 0.0, block_xl, height / 2)))
     levels = sorted({box[1] for box in banks} | {box[3] for box in banks})
@@ -152,7 +143,7 @@ def regions():
         if high - low > 50.0 and not any(box[1] <= low and box[3] >= high for box in banks):
             channel += 1
             found.append((f"pin channel {channel}", (block_xl, low, block_xh, high)))
-    found.append(("bank gap", (half_gap[0], 0.0, half_gap[1], block_yh)))
+    found.append(("between the half columns", (half_gap[0], 0.0, half_gap[1], block_yh)))
     found.append(("above the banks", (block_xl, block_yh, width, height / 2)))
     return found
 

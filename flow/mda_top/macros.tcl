@@ -1,4 +1,4 @@
-# Bank block, partitions, halos and keep-outs
+# Partitions, bank block, halos and keep-outs
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -52,55 +52,41 @@ set margin_y [expr {$core_yl - [um [$die yMin]]}]
 set inner_x [expr {$notch_x - $margin_x}]
 set inner_y [expr {$notch_y - $margin_y}]
 
-# Channels and halos
-# The west partitions' 84 east-edge pins face the die's west edge, and their
-# wires drop into the band through the west feed channel, sized from its
-# wire count with a fifth spare and a gcell at each side. Between the
-# partition columns only a plain channel of the two halos is left. The gap
-# between the bank half columns carries the write bus from one pin channel
-# to the other; at 10 and 30 um it overflowed (runs/top_floorplan_redesign.rst).
+# Halos and channels
 set halo 5.0
 set pin_halo 20.0
-set pin_channel 90.0
-set pin_gap 10.0
-set west_feed 46.0
-set bank_gap 50.0
 
 # Partitions
-# Two columns of two against the west edge, and every pin group faces the
-# band between the rows. The east column's pins also face the logic strip:
-# partition 1 stands unmirrored, with its pins at its south-east corner, and
-# partition 2 is mirrored about the horizontal axis. The west column is the
-# east column mirrored about the vertical axis, so that its east-edge pins
-# face the west feed channel and no wide channel is left between partitions.
-set west_x [expr {$core_xl + $west_feed + $halo}]
-set east_x [expr {$west_x + $part_width + $pin_gap}]
-set south_y [expr {$core_yl + $halo}]
-set north_y [expr {$core_yh - $halo - $part_height}]
-set band [expr {$north_y - $south_y - $part_height}]
-set place(0) [list $west_x $north_y MY]
-set place(1) [list $east_x $north_y R0]
-set place(3) [list $west_x $south_y R180]
-set place(2) [list $east_x $south_y MX]
+# One column against the west edge, partition 0 at the top, every copy
+# unmirrored with its pins on its east edge, facing the logic strip. Only
+# plain channels of two halos lie between them. The partition's Metal3 pins
+# lie on its own 0.42 um tracks, so each copy stands on the top's Metal3
+# track grid (flow/common/tracks.tcl), where the router reaches them on
+# track.
+set track 0.42
+set part_x [expr {$core_xl + $halo}]
+set pitch [expr {$track * ceil(($part_height + 2 * $halo) / $track - 0.001)}]
+set top_y [expr {$track * floor(($core_yh - $halo - $part_height) / $track + 0.001)}]
+if {$top_y - 3 * $pitch < $core_yl + $halo - 0.001} {
+  error "four partitions need [expr {4 * $pitch}] um, the core is [expr {$core_yh - $core_yl}] um high"
+}
 dict for {index inst} $parts {
-  lassign $place($index) x y orient
-  $inst setOrient $orient
-  $inst setLocation [dbu $x] [dbu $y]
+  $inst setOrient R0
+  $inst setLocation [dbu $part_x] [dbu [expr {$top_y - $index * $pitch}]]
   $inst setPlacementStatus FIRM
 }
-set part_east [expr {$east_x + $part_width}]
-if {$part_east + $halo > $inner_x} {
-  error "the partitions reach past the notch"
-}
+set part_east [expr {$part_x + $part_width}]
 
 # Bank block
 # Under the notch, against the east and south edges: two half columns of two
-# facing pairs, so the four banks of each pin channel open west into the
-# logic strip. The south channel holds the banks of partitions 2 and 3, the
-# north one those of partitions 0 and 1, and the banks with two readers take
-# the west half column, nearer the strip.
+# facing pairs, so that the four banks of each pin channel open west into the
+# strip. The write bus reaches both channels from the strip, so the half
+# columns stand a plain channel of two halos apart. The south channel holds
+# the banks of partitions 1 to 3, the north one those of partitions 0 and 1,
+# and the banks with two readers take the west half column.
 set east_column [expr {$core_xh - $halo - $bank_width}]
-set west_column [expr {$east_column - $bank_gap - $bank_width}]
+set west_column [expr {$east_column - 2 * $halo - $bank_width}]
+set pin_channel [expr {floor(($inner_y - $core_yl - 4 * $bank_height - 4 * $halo) / 2.0)}]
 set slots {
   {3 2 4 5}
   {6 1 7 0}
@@ -163,5 +149,6 @@ foreach channel $pin_channels {
 }
 
 puts [format "floorplan: banks %.2f x %.2f, partitions %.2f x %.2f" $bank_width $bank_height $part_width $part_height]
-puts [format "floorplan: band %.2f um, bank block x %.2f to %.2f, top %.2f" $band $west_column [expr {$east_column + $bank_width}] $bank_top]
+puts [format "floorplan: pin channels %.2f um, bank block x %.2f to %.2f, top %.2f" $pin_channel $west_column \
+  [expr {$east_column + $bank_width}] $bank_top]
 puts [format "floorplan: logic strip %.2f um north, %.2f um south" $strip_north $strip_south]

@@ -56,7 +56,7 @@ foreach inst $diodes {
 check_placement -verbose
 
 # The top's rows are sparse outside the logic strip, and its wires are long
-# buses through the band, the gaps and the pin channels. Metal2 and Metal3
+# buses through the strip and the pin channels. Metal2 and Metal3
 # therefore keep less in reserve for pin access here.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
@@ -64,12 +64,33 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # Each pin channel serves four banks from its west end only, so Metal3 keeps
 # nothing back there. The channels hold only the read registers, hold cells
-# and ties.
+# and ties. The same holds for the 20 um mouth west of each channel, whose
+# halo and soft blockage keep it clear of cells, and where the read data of
+# the north channel turned into the strip over capacity.
+set mouth 20.0
 set dbu [$block getDbUnitsPerMicron]
+set lower {}
+set upper {}
 foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 90.0}]] -layer Metal3 -adjustment 0.0
+  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    if {[$inst getOrient] eq "MX"} {
+      lappend lower [$inst getBBox]
+    } else {
+      lappend upper [$inst getBBox]
+    }
   }
+}
+foreach box $lower {
+  set channel_yh {}
+  foreach facing $upper {
+    if {[$facing xMin] == [$box xMin] && [$facing yMin] > [$box yMax]
+        && ($channel_yh eq {} || [$facing yMin] < $channel_yh)} {
+      set channel_yh [$facing yMin]
+    }
+  }
+  if {$channel_yh eq {}} {
+    error "no bank faces the pin edge of the bank at ([$box xMin] [$box yMin])"
+  }
+  set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu) - $mouth}] [expr {[$box yMax] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {$channel_yh / double($dbu)}]] -layer Metal3 -adjustment 0.0
 }
