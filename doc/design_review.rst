@@ -274,3 +274,80 @@ that had only the requirements, the plan and the specification.
      - Text corrected. The pins are on the notch's east-facing edge as
        required.
      - the floorplan check's pin sides (``scripts/check_floorplan.py``)
+
+Review of the column floorplan
+------------------------------
+
+For release 1.1 the partition took a new outline with every pin on its east
+edge, and the four copies stand in one column (``doc/spec.rst``, section
+Floorplan). The new floorplan section and its budget were reviewed before
+the arrangement was adopted, by a review that had only the requirements and
+that section. G1 to G5 are its findings. G6 and G7 came from a review of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The column stood at a 550.54 um pitch from y = 1,669.54 um, so the
+       partitions' Metal3 pins lay 0.04 to 0.28 um off the top's 0.42 um
+       tracks. In partition 2, 0.20 um off, no pin could be reached on a
+       track.
+     - minor
+     - The copies stand on the Metal3 track grid, at a 550.62 um pitch from
+       y = 1,669.50 um, which leaves 10.08 um between partitions.
+     - the routed top's DRC in ``runs/release_1_1.rst``
+   * - G2
+     - The plan said that every bank with two readers takes the west half
+       column. Five banks have two readers and there are four west slots,
+       so bank 5 stands east.
+     - minor
+     - The text names bank 5. Its path to partition 1, about 2.7 mm, is
+       shorter than partition 0's longest.
+     - flat timing (``runs/release_1_1.rst``)
+   * - G3
+     - Several figures did not recompute: 143 rows are 2.75 rows short of a
+       quarter of the core, not four, the outline is 6,268,886 um2, and the
+       pin channels are 1,390.98 um long.
+     - minor
+     - Corrected. The free area is given as the floorplan check measures
+       it, 765,776 um2.
+     - ``doc/spec.rst``, section Floorplan budget
+   * - G4
+     - The old outline was still stated in the specification's Size
+       section, the README and the integration notes.
+     - minor
+     - Updated with the floorplan. The comment in the partition's locked
+       limits file keeps the old outline, since the die-area goal of
+       601,100 um2 still holds.
+     - the README's table of targets from ``release_1_1``
+   * - G5
+     - ``signoff/mda_top.power.toml`` held D's supply points, half of them
+       outside E's die, and ``make signoff`` checked it only after the top's
+       sign-off had read it.
+     - minor
+     - The file is written from E's routed DEF, and ``make signoff`` checks
+       it before the top's sign-off.
+     - ``check-power-sources`` in ``runs/release_1_1.rst``
+   * - G6
+     - ``make signoff`` ran the scan shift and four-state simulations on the
+       frozen netlists only, and release 1.0 ran them on the ECO netlists by
+       hand.
+     - minor
+     - ``make signoff`` runs ``scan-shift-eco-`` and ``xprop-eco-`` on both
+       levels after the ECO's sign-off.
+     - ``runs/release_1_1.rst``
+   * - G7
+     - The floorplan check accepted a routed level from 50% utilization,
+       below the specification's 52%.
+     - minor
+     - Its routed bound is 52 to 54% at both levels, and its placed bound
+       50.0 to 52.5%, for the 3% that the tree and repairs add.
+     - the check fails the candidate partition's placed DEF taken as
+       routed (50.7%), which the old bound passed

@@ -299,102 +299,85 @@ lanes do not, and the longest pass would rise from 1,066 to 1,078 of its
 (48 accesses) and six-word window fill break the 1,080-cycle pass bound. The
 counts and the outline derived from them are in ``runs/corr_outline.rst``.
 
-The partition's outline is 588.0 x 1,020.6 um (core 568.8 x 1,005.48 um).
+The partition's outline is 1,105.92 x 540.54 um (core 1,086.72 x 525.42 um).
 It follows from 52% utilization of the core less the surface SRAM and its
 halo after routing. The first routed partition showed that the clock tree and
 repairs add about 3% to the placed cell area, not the 15% first assumed, so
-the width was taken from its routed cell area (``runs/corr_outline_52.rst``).
-The top's outline is derived in ``runs/top_floorplan.rst``.
+the size is taken from the routed cell area (``runs/corr_outline_52.rst``).
+Releases up to 1.0 used an outline of 588.0 x 1,020.6 um with its pins at
+one corner. The present one is set by the top's column of partitions
+(section Floorplan budget).
 
 Floorplan
 ---------
 
 The top is a rectangle W by H without its north-east quarter (x above W/2,
 y above H/2), where another team's corner-turn buffer sits. The four
-partitions stand two by two against the west edge, the eight banks form a
+partitions stand in one column against the west edge, the eight banks form a
 block under the notch, and all of the top's logic lies in one strip between
-the two. The outline is W 2,942.88 x H 2,226.42 um.
+the two. The outline is W 2,815.68 x H 2,226.42 um.
 
-Partitions 0 and 1 form the north row and partitions 3 and 2 the south row.
-Every pin group faces the band between the rows. Partition 1 stands
-unmirrored, with its pin group at its south-east corner, and partition 2 is
-mirrored about the horizontal axis, so that its group sits at its north-east
-corner. Both also face the logic strip. The west column is the east column
-mirrored about the vertical axis: partition 0 is mirrored about the vertical
-axis and partition 3 turned by 180 degrees. Their 84 edge pins then face the
-die's west edge, and their wires drop into the band through a west feed
-channel, so only a plain channel of the two 5 um halos separates the
-columns.
+Partition 0 is at the top of the column and partition 3 at the bottom. Every
+copy stands unmirrored with its pin group on its east edge, so the four
+groups face the strip in the same order. The copies stand 550.62 um apart, on
+the top's Metal3 track grid, so that the router reaches every partition pin
+on a track, and only plain channels of 10.08 um lie between them. H is the
+column's height: the four partitions with their halos take 2,202.48 um of the
+core's 2,203.74 um.
 
 The bank block stands against the east and south edges, under the notch. It
-is two half columns of two facing pairs, so that each 90 um pin channel holds
-four bank edges and opens west into the logic strip. The south channel holds
-banks 3 and 2 (west half column) and 4 and 5 (east), which partitions 1, 2
-and 3 read, and the north channel banks 6 and 1 (west) and 7 and 0 (east),
-which partitions 0 and 1 read. Banks 2 and 3 of the south channel and banks
-6 and 1 of the north one, each read by two partitions, take the west half
-column, nearer the strip. Bank 5, also read by two, sits in the east half
-column with bank 4. The write bus crosses from one pin channel to the
-other through the gap between the half columns.
+is two half columns of two facing pairs, 10 um apart (two halos), so that
+each 95 um pin channel holds four bank edges and opens west into the strip.
+The south channel holds banks 3 and 2 (west half column) and 4 and 5 (east),
+which partitions 1, 2 and 3 read, and the north channel banks 6 and 1 (west)
+and 7 and 0 (east), which partitions 0 and 1 read. Banks 2, 3, 1 and 6, each
+read by two partitions, take the west half column, nearer the strip. Bank 5,
+also read by two, sits in the east half column with bank 4. The write bus
+comes down the strip from the bank writer and enters each pin channel at its
+mouth, so no gap is kept between the half columns.
 
 Look input pins are on the notch's east-facing edge, 20 um above the inner
-corner of the L, where the detector and bank writer are placed. The ``res_`` and
-``rp_`` pins are on the south edge below the strip, where the fit, the
+corner of the L, where the detector and bank writer are placed. The ``res_``
+and ``rp_`` pins are on the south edge below the strip, where the fit, the
 register file and the register port are placed. The test ports are on the
-south edge under partition 2.
+south edge under the east end of partition 3.
 
-.. list-table:: Channels, sized from their wire counts
+.. list-table:: Channels
    :header-rows: 1
 
    * - Channel
      - Width
      - Carries
-   * - band between the partition rows
-     - 152.5 um
-     - 424 wires at its east end: the 148 pins of each west partition and
-       the 64 south-edge pins of each east partition, with their port
-       registers and queues
-   * - west feed channel
-     - 51 um from the core's edge
-     - the 84 edge pins of each west partition, down or up into the band
-   * - between the partition columns
-     - 10 um
-     - nothing: a plain channel of two halos
-   * - pin channels
-     - 90 um
-     - four 379-pin bank edges, entered from the west end only, with the
-       read registers, hold cells and ties
-   * - gap between the bank half columns
-     - 50 um
-     - the write bus from one pin channel to the other
    * - logic strip
-     - 206 um north, 247 um south
-     - every other cell of the top
+     - 268.88 um north of the inner corner, 285.74 um south of it
+     - every cell of the top but those in the pin channels, the 148 pins of
+       each partition and the write bus
+   * - pin channels
+     - 95 um between the bank edges, 55 um between the pin-edge halos
+     - four 379-pin bank edges, about 230 wires at the west mouth, with the
+       read registers, hold cells and ties
+   * - between partitions, between the bank half columns
+     - 10.08 and 10 um
+     - nothing: plain channels of two halos
 
-A channel's width is its wire count with a fifth kept spare, at 3.2 tracks a
-micron upright (Metal2 and Metal4) and 3.7 across (Metal3 and Metal5) after
-the top's layer adjustments, plus one 7.2 um gcell at each side. The band
-needs 151.9 um by that rule. The gap between the bank half columns is wider
-than the rule's 33 um, because at 10 and 30 um it overflowed
-(``runs/top_floorplan_redesign.rst``).
-
-The master has its stream, peak and control pins in one group at its
-south-east corner: 84 on the east edge and 64 on the east end of the south
-edge. Partitions route on Metal1 to Metal5 with a grid of Metal5 and
-TopMetal1 straps, and their supply pins are the TopMetal1 straps. The top
-routes signals on Metal1 to Metal5, has TopMetal1 straps outside the
-partitions and TopMetal2 straps across the die, and joins each partition
-from TopMetal2. A bank blocks Metal1 to Metal4, so signals cross it only on
-Metal5, east to west, and run north to south only in the west feed channel,
-the gap between the half columns and the strip.
+The partition has its 148 signal pins in one group on its east edge, centred
+on it, on Metal3 four tracks (1.68 um) apart: stream a from the south, then
+stream b, then the peak, control, clock, reset and scan pins, with 8.4 um
+between groups. The group spans 264 um of the 540.54 um edge. The surface
+SRAM stands unrotated in the north-west corner of the partition's core, with
+its pins facing the correlator logic below it. Partitions route on Metal1 to
+Metal5 with a grid of Metal5 and TopMetal1 straps, and their supply pins are
+the TopMetal1 straps. The top routes signals on Metal1 to Metal5, has
+TopMetal1 straps outside the partitions and TopMetal2 straps across the die,
+and joins each partition from TopMetal2. A bank blocks Metal1 to Metal4, so
+signals cross it only on Metal5, east to west. The global router keeps
+nothing back on Metal3 in the pin channels and the 20 um mouth in front of
+each, where the channels' wires turn into the strip.
 
 Utilization is standard-cell area over the core area less the notch and
 every SRAM and partition footprint with its halo. Halos are 20 um at SRAM
-pin edges and 5 um elsewhere. The partition is 588.0 x 1,020.6 um at 52.1%
-(``runs/corr_outline_52.rst``). The top's free area is 969,471 um2, and its
-cells fill 42.1% of it after global routing (``runs/top_floorplan_redesign.rst``,
-run D4). The top misses 52%, and the
-budget below shows why.
+pin edges and 5 um elsewhere. The partition's free area is 481,875 um2 and
+the top's 765,776 um2, as the floorplan check measures them.
 
 Floorplan budget
 ~~~~~~~~~~~~~~~~
@@ -437,145 +420,107 @@ every other cell is counted with the registers that it feeds.
      - 9,504
      - spread
 
-At 52% these cells need a free area of about 785,000 um2. In ``release_1``
-the east channel routed clean with 100 um windows at up to 0.79 cell
-density and 90% of all windows of the top under 0.71 (its final DEF, counted
-by cell area over row area). A logic area therefore closes at 0.72 on
-average, and a channel closes when its wires fit its width by the rule above
-and its cells fit the rest at that density. At 0.72 the 408,385 um2 of cells
-need 567,200 um2 of logic area, so the channels without cells and the wire
-shares of the others may take at most 218,000 um2 of the 785,400.
+The bound comes first. In ``release_1_0`` the top's cells took 407,142 um2,
+so 52% allows at most 782,965 um2 of free area. The partitions with their
+halos (4 x 598 x 1,030.6 um in release 1.0), the banks with theirs
+(8 x 695.49 x 244.77 um) and release 1.0's core margins of 11.52 and
+11.34 um then leave an L whose bounding box is about 6,300,000 um2, or
+1,575,000 um2 a quadrant. That is the die-area goal. Every arrangement of
+these macros reaches 52% at about that outline, so what decides is whether
+its free area can hold the cells. In ``release_1`` 90% of all 100 um windows
+of the top were under 0.71 cell density, so a logic area closes at 0.72 on
+average. The cells then need 565,500 um2, and the channels without cells,
+with the share of the others that passing wires take, may come to at most
+about 217,000 um2.
 
-Four arrangements were weighed, and the two whose budgets came closest were
-placed and globally routed. The region study of ``runs/top_floorplan_52.rst``
-(the committed column with its logic fenced into placement regions) counts
-as the first attempt. It reached 43.6% placed, with 589 tracks of overflow.
+Releases up to 1.0 missed this. Their arrangement D stood the partitions two
+by two against the west edge with a band between the rows, a west feed
+channel for the west column's edge pins and a 50 um gap between the bank
+half columns for the write bus. Those three held about 355,000 um2 with few
+cells, and D reached 42.0% at W 2,942.88 um, 6,552,087 um2
+(``runs/top_floorplan_redesign.rst``, ``runs/release_1_0.rst``). The column
+arrangement before it and a variant A of it with logic in its channels were
+placed at 43.6% and 42.0%. Two arrangements of another kind were then
+weighed, E and F.
 
-**A: the column kept, with the channels holding the logic that serves
-them.** The pair scheduler and the port registers of partitions 0 and 1 move
-into a widened west channel, those of partitions 2 and 3 into a widened
-stream channel, and the south strip is opened to cells. W follows from the
-east logic at 0.72.
+**E: one column of wide partitions.** A partition of the same area at
+another aspect ratio, with every pin on its east edge, stacks four high
+against the west edge, and every pin group faces the strip. The band and the
+west feed channel disappear. Because the write bus now reaches both pin
+channels from the strip, the bank half columns close up to a plain channel,
+and the bank block fits under the notch (2 x 695.49 um in W/2 = 1,407.84
+um). H is set by the column and W by the utilization wanted, 53%, which keeps
+a margin over 52% for the top's tree and repairs.
 
-.. list-table:: Budget of A at W 2,975.04 x H 2,207.52 um
+The partition's height, 540.54 um (143 rows), is the largest that four
+copies with halos and track-grid spacing fit into the top's core height. Its
+width, 1,105.92 um, puts the routed cell area of ``release_1_0``
+(252,047 um2) at 52.3% of its free area. The die area is 597,794 um2,
+under the partition's goal of 601,100. The 148 pins take 264 um of the
+540.54 um edge at four tracks apart.
+
+.. list-table:: Budget of E at W 2,815.68 x H 2,226.42 um
    :header-rows: 1
 
    * - Region
-     - Size (um2)
-     - Wires, width needed
+     - Free area (um2)
+     - Wires
      - Cells by data flow (um2)
      - Density
    * - pin channels
-     - 4 x 50 x 685.5 = 137,100
-     - two 379-pin bank edges each
+     - 2 x 55 x 1,390.98 = 153,000
+     - about 230 wires at each mouth, on 95 um of Metal3 and Metal5
+       (350 tracks)
      - bank wrappers, arbiters, queues: 47,500
-     - 0.35
-   * - west channel
-     - 109 x 2,150 = 234,000
-     - 136 read feeds, 66 um
-     - scheduler and ports of partitions 0 and 1: 55,000
-     - 0.59 beside the wires
-   * - stream channel
-     - 83 x 1,020 = 85,000
-     - 84 stream wires, 46 um
-     - ports of partitions 2 and 3: 25,000
-     - 0.66 beside the wires
-   * - south strip and the passage under the column
-     - 80,000
-     - 136 wires, 52 um
-     - none
-     - 0
-   * - strip beside the notch and east channel
-     - 373,500
-     - buses to the column
-     - fit, register file, register port, look path, resets: 268,400
-     - 0.72
+     - 0.31
+   * - logic strip, north of the inner corner
+     - 268.88 x 1,113.21 = 299,300
+     - about 510 nets cross the inner corner's line, on 1,120 upright
+       tracks
+     - look path, ports and queues of partitions 0 and 1, part of the
+       scheduler and register file
+     - 0.59 over the strip
+   * - logic strip, south
+     - 285.74 x 1,090.53 = 311,600
+     - the banks' mouths, the streams of all four partitions, the ``res_``
+       and ``rp_`` buses
+     - fit, register file, register port, read router, scheduler, ports
+       of partitions 2 and 3: 359,600 with the north
+     - 0.59 over the strip
 
-The channels without cells and the wire shares of the others come to about
-360,000 um2, so A closes near 44%, about where D does. It placed at 39.7% and routed
-globally at 42.0%, with 1,956 tracks of overflow, 1,131 of them in the south
-strip, where the placer had put cells.
+No region is kept clear of cells, and the strip's cells come to 0.59 on
+average. At that average about 46,000 um2 of what the data flow puts south
+must sit north of the inner corner to keep the south strip under 0.72, which
+the placer is free to do. The strip's wires and cells share its tracks. In
+the routed top of ``release_1_0``, 100 um windows of the strip at 0.6 to 0.8
+cell density used 21% of their upright tracks and 15% of their crosswise
+ones for nets with a pin in the window, and 14% and 7% for nets passing
+through (``scripts/track_share.py``, over the raw tracks, 4.17 upright and
+4.76 crosswise a micron). At the inner corner of E the strip has
+268.88 x 4.17 = 1,120 upright tracks, and the 510 nets crossing it take 46%
+of them. With 21% for the cells' own nets that is 67%, under the 70 to 85%
+that the router's layer adjustments leave on Metal2 and Metal4. The strip
+therefore closes on paper with its cells under the passing wires.
 
-**B: two half columns in the north-west quarter, the partitions in one row
-along the south.** The half columns are 1,391 um wide and the quarter 1,398.5
-um, so the pin channels can open only onto the die's west edge or the notch.
-The read data of eight streams has no path south to the partitions. B was not
-placed.
+**F: the banks split between two quadrants.** Four banks in one half column
+(695.49 x 979 um with halos) fit in any quadrant, so no quadrant needs two
+banks abreast. The partitions, 2.46 million um2 with halos, then need more
+than one and a half quadrants, so each of the three quadrants holds banks or
+partitions across most of its width, and the strips left between them are
+100 to 200 um wide. A bank's pins face one long edge, and a partition's one
+edge. With the banks against the west edge of the north-west quarter and the
+east edge of the south-east quarter, the partition of the south-east quarter
+stands between its banks and the strip. With the banks anywhere else in
+those quarters, either their pin channels or a partition's pins face the
+die's edge or another macro. The read buses would then cross the banks on
+Metal5 alone, 8 x 64 wires over 695 um. F was not placed.
 
-**C: a partition of another shape.** A 1,160 x 520 um partition with its
-pins on its west edge stacks in pairs in the north-west and south-east
-quarters, with the banks in the south-west quarter. The two logic areas then
-meet only through an 18 um corridor at the inner corner, which the write bus
-and the streams of partitions 0 and 1 (about 500 wires, 190 um) would have
-to pass. It would also reopen the partition's sign-off and the base of its
-ECO. C was not placed.
-
-**D: the banks under the notch, the partitions two by two, one logic
-strip.** This is the adopted floorplan. Every pin group faces the band or the
-strip, the pin channels open straight into the strip, and no channel is kept
-clear of cells. Its budget closes about where A's does, and it was taken
-because it routes: 3 tracks over the adjusted capacity against A's 1,956.
-
-.. list-table:: Budget of D at W 2,942.88 x H 2,226.42 um
-   :header-rows: 1
-
-   * - Region
-     - Size (um2)
-     - Wires, width needed
-     - Cells by data flow (um2)
-     - Density
-   * - pin channels
-     - 2 x 50 x 1,421 = 142,100
-     - four 379-pin edges each, about 230 wires at the west mouth
-     - bank wrappers, arbiters, queues: 47,500
-     - 0.33
-   * - gap between the bank half columns
-     - 40 x 1,079 = 43,200
-     - write bus, about 50 wires, 33 um
-     - none
-     - 0
-   * - band
-     - 142.5 x 1,232 = 175,600
-     - 424 wires, 152 um
-     - ports and queues of the west partitions: 25,000
-     - 0.14
-   * - west feed channel
-     - 46 x 2,061 = 94,800
-     - 84 wires, 46 um
-     - none
-     - 0
-   * - logic strip, north and south
-     - 206 x 1,103 + 247 x 1,103 = 499,700
-     - buses from the bank mouths and to the pins
-     - fit, register file, register port, look path, read router,
-       scheduler, resets: 336,000
-     - 0.67
-
-The channels without cells and the wire shares come to about 355,000 um2,
-so D closes near 44%: with its strip at 0.72, W = 2,923 um and 43.6% of the
-whole free area. The first placement of D (W 2,886.72 um, the west column's
-pins facing a 40 um gap between the columns, 10 um between the bank half
-columns) routed globally at 46.1% with 709 tracks of overflow, most of it
-where the write bus and the read data of the north channel crossed the half
-columns and the top of the bank block. With the gaps at 40 and 30 um and
-region adjustments in the pin channels it reached 45.3% with 881 tracks over
-the adjusted capacity, in the two gaps. With the gaps at 56 and 50 um it
-reached 42.4% with 189, and it routed clean. A 56 um channel between
-partitions is more than the 30 um that the requirements allow for a plain
-one, so the west column was then mirrored about the vertical axis. Its pins
-now face a 46 um west feed channel along the die's edge, the columns stand
-10 um apart, and W, the band and the strip are unchanged. This version, D4,
-reached 42.1% with 3 tracks over the adjusted capacity and +1.091 ns at the
-slow corner, and it is the adopted floorplan.
-
-At 52% D would need W = 2,832 um, and its strip would then have to hold
-336,000 um2 of cells in 315,600 um2, which cannot be placed. The largest free
-areas left without cells are the west feed channel and the wire share of the
-band. A partition with all of its pins on its south edge would need no feed
-channel (94,800 um2) and bring D to about 47%, but it changes the
-partition's pins after RTL freeze and reopens its sign-off and its ECO, so
-it was not run. The utilization and die-area rows in
-``signoff/pending`` give the adopted figure.
+E was placed and globally routed on the top's netlist of ``release_1_0``
+with the partition's placed abstract. It reached 52.8% after global routing
+with 34 tracks over the adjusted capacity, 31 of them at the mouth of the
+north pin channel, and +0.933 ns at the slow corner. With Metal3 kept free
+at the mouths it routed clean at 52.9% (``runs/top_floorplan_E.rst``), and
+it was adopted.
 
 Static IR drop
 ~~~~~~~~~~~~~~

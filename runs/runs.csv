@@ -69,3 +69,7 @@ release_1_0_release_corr_eco,2026-12-21,060545b,mda_corr_eco,sign-off --release,
 release_1_0_release_top_eco,2026-12-21,060545b,mda_top_eco,sign-off --release,1.117,0.000,0.103,,0,407142,42.0,SIGNOFF FAIL on the die-area goal alone with 31 checks passed (runs/release_1_0.rst)
 release_1_0_place_corr,2026-12-21,060545b,mda_corr,detailed placement,1.021,0.000,-0.192,,,,,"placed stage of the release build, ideal clocks (make timing-mda_corr)"
 release_1_0_place_top,2026-12-21,060545b,mda_top,detailed placement,0.589,0.000,-0.254,,,,,"placed stage of the release build, ideal clocks (make timing-mda_top)"
+corr_fp_E,2026-12-21,0860303,mda_corr,detailed placement,1.003,0.000,-0.200,,,244100,50.7,"candidate E: 1,105.92 x 540.54 um, 148 pins on the east edge; ideal clocks (runs/top_floorplan_E.rst)"
+corr_E_routed,2026-12-21,0860303,mda_corr,sign-off,1.358,0.000,0.085,,0,251763,52.2,"candidate E routed and signed off; only the record check failed, on wire length 2.8% under release 1.0's (runs/top_floorplan_E.rst)"
+top_fp_E,2026-12-21,0860303 (mouth adjustment not yet in),mda_top,global route,0.933,0.000,0.090,34,,404272,52.8,"candidate E on the partition's placed abstract; 31 of the 34 tracks at the north pin channel's mouth (runs/top_floorplan_E.rst)"
+top_E_routed,2026-12-21,0860303,mda_top,sign-off,0.939,0.000,0.082,7,0,405206,52.9,"candidate E with Metal3 free at the channel mouths; die 6,268,886 um2; failed only levels, goals (a pending row left) and record (runs/top_floorplan_E.rst)"
