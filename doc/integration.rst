@@ -10,8 +10,8 @@ registers are specified in ``interface.rst``. This page covers what chip
 integration needs beyond it.
 
 Every figure below names its run, so that a later run can replace it.
-``release_1_0`` is the release run, one ``make signoff`` from an empty build
-folder at the release commit (``runs/release_1_0.rst``). Its figures are read
+``release_1_1`` is the release run, one ``make signoff`` from an empty build
+folder at the release commit (``runs/release_1_1.rst``). Its figures are read
 from its final DEFs, from the pin order files written from them, and from its
 sign-off outputs and clock report.
 
@@ -79,8 +79,8 @@ Outline
 -------
 
 The block is an L, a rectangle without its north-east quarter, where the
-corner-turn buffer of the azimuth FFT engine sits. In ``release_1_0`` the
-outline is W 2,942.88 x H 2,226.42 um, and the notch is x > 1,471.44 um and
+corner-turn buffer of the azimuth FFT engine sits. In ``release_1_1`` the
+outline is W 2,815.68 x H 2,226.42 um, and the notch is x > 1,407.84 um and
 y > 1,113.21 um. The outline may still change before tape-out, so take the
 current one from ``pin_order.txt``, whose first lines give the DEF's corners
 and the two rectangles of the L.
@@ -89,10 +89,10 @@ The LEF has ``SIZE`` of the bounding box. Its blockages cover the L on every
 layer from GatPoly to TopMetal2 and leave the notch free, and its OVERLAP
 layer carries the L, so a placer can abut the neighbour in the notch.
 
-The partition is a 588.0 x 1,020.6 um rectangle. The four copies stand two
-by two against the west edge, and the eight banks form a block under the
-notch. In ``release_1_0`` the copies are placed as follows (lower left corner
-in um):
+The partition is a 1,105.92 x 540.54 um rectangle. The four copies stand in
+one column against the west edge, every one unmirrored, and the eight banks
+form a block under the notch. In ``release_1_1`` the copies are placed as
+follows (lower left corner in um):
 
 .. list-table::
    :header-rows: 1
@@ -101,28 +101,28 @@ in um):
      - Position
      - Orientation
    * - ``u_corr0``
-     - 62.52, 1,189.48
-     - FN (mirrored about the vertical axis)
+     - 16.52, 1,669.50
+     - N
    * - ``u_corr1``
-     - 660.52, 1,189.48
+     - 16.52, 1,118.88
      - N
    * - ``u_corr2``
-     - 660.52, 16.34
-     - FS (mirrored about the horizontal axis)
+     - 16.52, 568.26
+     - N
    * - ``u_corr3``
-     - 62.52, 16.34
-     - S (turned by 180 degrees)
+     - 16.52, 17.64
+     - N
 
 Pins
 ----
 
 ``pin_order.csv`` lists every pin once, with its edge (named by the side it
-faces and its coordinate, such as ``east x=1471.44``), its layer, its order
+faces and its coordinate, such as ``east x=1407.84``), its layer, its order
 along the edge from the west or south end, and its position. Supply pins are
 listed as straps. Bus bits run in ascending order along the edge, except
 the test ports, which run from east to west: ``scan_mode``, ``scan_en``,
 ``scan_in[0]`` to ``scan_in[24]``, then ``scan_out[0]`` to ``scan_out[24]``.
-The top's pins in ``release_1_0``:
+The top's pins in ``release_1_1``:
 
 .. list-table::
    :header-rows: 1
@@ -131,33 +131,30 @@ The top's pins in ``release_1_0``:
      - Layer
      - Pins, in order
      - Span (um)
-   * - notch, facing east (x = 1,471.44)
+   * - notch, facing east (x = 1,407.84)
      - Metal3
      - ``clk``, ``rst_n``, ``lk_valid``, ``lk_ready``, ``lk_side[7:0]``,
        ``lk_data[31:0]``
      - y 1,133.37 to 1,205.61
-   * - south (y = 0), under partition 2
+   * - south (y = 0), under partition 3
      - Metal2
      - ``scan_out[24:0]``, ``scan_in[24:0]``, ``scan_en``, ``scan_mode``
-     - x 1,110.24 to 1,208.16
+     - x 984.48 to 1,082.40
    * - south (y = 0), under the logic strip
      - Metal2
      - ``res_valid``, ``res_ready``, ``res_data[31:0]``, ``rp_clk``,
        ``rp_rst_n``, ``rp_req``, ``rp_we``, ``rp_ack``, ``rp_addr[15:0]``,
        ``rp_wdata[31:0]``, ``rp_rdata[31:0]``
-     - x 1,263.84 to 1,490.40
+     - x 1,157.28 to 1,383.84
 
 The pins on the notch stand 0.21 um inside the edge, one spacing, because
 pins on the edge itself left the router with violations there
 (``runs/top_routed.rst``). No pin lies on the west, north or outer east
 edge.
 
-The partition's pins form one group at its south-east corner. The copies
-stand in four orientations, so that every group faces the band between the
-two rows: at ``u_corr1``'s south-east corner, ``u_corr2``'s north-east,
-``u_corr0``'s south-west and ``u_corr3``'s north-west. The 84 east-edge pins
-of the west copies therefore face the die's west edge, across a 46 um feed
-channel.
+The partition's pins form one group on its east edge, centred on it, so
+every copy's group faces the logic strip. The copies stand on the top's
+Metal3 track grid, so each partition pin lies on a track of the top.
 
 .. list-table::
    :header-rows: 1
@@ -166,17 +163,20 @@ channel.
      - Layer
      - Pins, in order
      - Span (um)
-   * - east (x = 588.0)
+   * - east (x = 1,105.92)
      - Metal3
-     - ``rd_a_data``, ``rd_a_valid``, ``rd_a_req``, ``rd_a_addr``, then
-       the same for ``rd_b``
-     - y 20.16 to 168.0
-   * - south (y = 0)
-     - Metal2
-     - ``scan_out[3:0]``, ``scan_in[3:0]``, ``scan_en``, ``scan_mode``,
-       ``clk``, ``rst_n``, ``pt_cfg[15:0]``, ``pt_start``, ``pt_done``,
-       ``pk_data[31:0]``, ``pk_ready``, ``pk_valid``
-     - x 446.88 to 567.84
+     - ``rd_a_data``, ``rd_a_valid``, ``rd_a_req``, ``rd_a_addr``
+     - y 138.60 to 207.48
+   * - east
+     - Metal3
+     - the same for ``rd_b``
+     - y 217.56 to 286.44
+   * - east
+     - Metal3
+     - ``pk_valid``, ``pk_ready``, ``pk_data[31:0]``, ``pt_done``,
+       ``pt_start``, ``pt_cfg[15:0]``, ``rst_n``, ``clk``, ``scan_mode``,
+       ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - y 296.52 to 402.36
 
 Clocks and resets
 -----------------
@@ -188,17 +188,17 @@ Clocks and resets
      - Source
      - Function
      - Shift
-     - Latency at the registers (``release_1_0``, slow / fast)
+     - Latency at the registers (``release_1_1``, slow / fast)
    * - ``clk``
      - the chip's core clock, on the notch edge
      - 8.503 ns (117.6 MHz)
      - 40 ns
-     - 2.262 / 0.917 ns mean, skew 0.485 / 0.135 ns
+     - 2.503 / 0.986 ns mean, skew 0.630 / 0.185 ns
    * - ``rp_clk``
      - the register port master, on the south edge
      - 20 ns, asynchronous to ``clk``
      - 40 ns
-     - 0.335 / 0.152 ns mean, 117 registers
+     - 0.384 / 0.174 ns mean, 117 registers
 
 ``clk`` drives every core register, the eight banks and the four
 partitions, whose own trees add about 1.2 ns at the slow corner
@@ -307,7 +307,7 @@ Scan
 then bypassed after their last flop and every clock gate is forced on. Shift
 runs with ``scan_en`` = 1 at 40 ns on both clock ports. Every flop except the
 SRAM contents is on one of 25 chains, whose ports are on the south edge
-under partition 2 (lengths from the scan stitch of ``release_1_0``, the same
+under partition 3 (lengths from the scan stitch of ``release_1_1``, the same
 as in ``runs/scan_shift.rst``).
 
 .. list-table::
@@ -339,7 +339,7 @@ Power
 
 The supplies are ``VDD`` and ``VSS`` at 1.2 V nominal. The top's supply
 pins are its TopMetal2 straps, 10 um wide, in ``VDD`` and ``VSS`` pairs at
-a 60 um pitch, running east to west across the die. In ``release_1_0`` there
+a 60 um pitch, running east to west across the die. In ``release_1_1`` there
 are 37 straps of each supply, centred at y = 18.21 + 60 k um for ``VSS`` and
 y = 48.21 + 60 k um for ``VDD`` (k from 0 to 36). Every strap starts at the
 west edge. Those of the north half end at the notch's east-facing edge, and
@@ -362,15 +362,15 @@ them comes on top of these figures.
    * - Level
      - Fed at
      - Share
-     - ``VDD`` / ``VSS`` (``release_1_0``)
+     - ``VDD`` / ``VSS`` (``release_1_1``)
    * - ``mda_top``
      - TopMetal2 strap ends at the die edge
      - 2%
-     - 0.146% / 0.170%
+     - 0.189% / 0.124%
    * - ``mda_corr``
      - its TopMetal1 straps
      - 1%
-     - 0.061% / 0.049%
+     - 0.055% / 0.048%
 
 Keep-outs
 ---------

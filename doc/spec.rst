@@ -520,7 +520,8 @@ with the partition's placed abstract. It reached 52.8% after global routing
 with 34 tracks over the adjusted capacity, 31 of them at the mouth of the
 north pin channel, and +0.933 ns at the slow corner. With Metal3 kept free
 at the mouths it routed clean at 52.9% (``runs/top_floorplan_E.rst``), and
-it was adopted.
+it was adopted. Release 1.1, with the copies on the track grid, routed at
+52.8% and signed off at both levels (``runs/release_1_1.rst``).
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -274,3 +274,25 @@ nets (3 new, 1 removed), and its verdicts were::
 with ``PASS frozen 8 of 8`` at the top. Flat timing with the ECO partitions
 was clean in both modes at both corners, with the same worst slacks as
 before the ECO (setup +1.115 ns and hold +0.060 ns in the functional mode).
+
+In release 1.1
+--------------
+
+``release_1_1`` (``runs/release_1_1.rst``, commit 3f9e488) ran the same ECO
+stage on the master of floorplan E, 1,105.92 x 540.54 um with every pin on
+its east edge. Nothing in the stage depends on the outline: it finds the
+cone by name and places the new cells beside ``peak_finder``. It added 3
+cells, removed 1, moved none and rerouted 11 nets (3 new, 1 removed),
+within the ECO's own targets of 4 cells and 14 nets, and its verdicts
+were::
+
+    SIGNOFF PASS mda_corr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mda_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The partition's ``[frozen]`` table found 0 changes of ports, pins, pin order,
+outline, placement, clock tree and logic outside the listed cone, and the
+top's found 0 changes in all eight items. Flat timing with the ECO
+partitions was clean in both modes at both corners, with the same worst
+slacks as before the ECO (setup +0.966 ns and hold +0.092 ns in the
+functional mode), and the scan shift and four-state runs passed on the ECO
+netlists within ``make signoff``.

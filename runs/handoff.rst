@@ -1,6 +1,116 @@
 Hand-off of both levels
 =======================
 
+Release 1.1
+-----------
+
+The last step of ``release_1_1`` (``runs/release_1_1.rst``, commit 3f9e488)
+is ``make handoff``, which gathered every item of both levels, frozen and
+after the ECO, from that run's build into ``build/handoff/frozen/`` and
+``build/handoff/eco/`` (311 MB each). Every item was built and the views of
+all four pass their check::
+
+    LEF build/handoff/frozen/mda_corr/mda_corr.lef: 150 pins (148 signal), outline of 1 rectangles
+    Liberty build/handoff/frozen/mda_corr/mda_corr_slow.lib (slow): 141 ports with their arcs, mean clock to output 2.228 ns
+    Liberty build/handoff/frozen/mda_corr/mda_corr_fast.lib (fast): 141 ports with their arcs, mean clock to output 0.947 ns
+    PASS views of build/handoff/frozen/mda_corr/mda_corr.lef
+    LEF build/handoff/frozen/mda_top/mda_top.lef: 217 pins (215 signal), outline of 2 rectangles
+    Liberty build/handoff/frozen/mda_top/mda_top_slow.lib (slow): 198 ports with their arcs, mean clock to output 2.916 ns
+    Liberty build/handoff/frozen/mda_top/mda_top_fast.lib (fast): 198 ports with their arcs, mean clock to output 1.258 ns
+    PASS views of build/handoff/frozen/mda_top/mda_top.lef
+    PASS views of build/handoff/eco/mda_corr/mda_corr.lef
+    PASS views of build/handoff/eco/mda_top/mda_top.lef
+
+The ECO partition's ``pin_order.csv`` is the frozen one's, line for line.
+Before and after the ECO, written by ``scripts/handoff_figures.py`` into
+``build/handoff/figures.rst`` and copied here. Slack is the worst of each
+mode and corner, in ns, from the sign-off reports; the drop is the worst
+static drop against 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mda_corr`` frozen
+     - ``mda_corr`` eco
+     - ``mda_top`` frozen
+     - ``mda_top`` eco
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - setup func slow (ns)
+     - +1.358
+     - +1.358
+     - +0.966
+     - +0.966
+   * - setup func typ (ns)
+     - +2.481
+     - +2.479
+     - +2.375
+     - +2.375
+   * - setup func fast (ns)
+     - +2.921
+     - +2.921
+     - +2.971
+     - +2.971
+   * - hold func slow (ns)
+     - +0.288
+     - +0.288
+     - +0.320
+     - +0.320
+   * - hold func typ (ns)
+     - +0.166
+     - +0.167
+     - +0.182
+     - +0.182
+   * - hold func fast (ns)
+     - +0.085
+     - +0.085
+     - +0.092
+     - +0.092
+   * - setup shift slow (ns)
+     - +23.050
+     - +23.050
+     - +6.858
+     - +6.858
+   * - setup shift typ (ns)
+     - +24.146
+     - +24.144
+     - +7.531
+     - +7.531
+   * - setup shift fast (ns)
+     - +24.779
+     - +24.779
+     - +7.895
+     - +7.895
+   * - hold shift slow (ns)
+     - +0.288
+     - +0.288
+     - +0.320
+     - +0.320
+   * - hold shift typ (ns)
+     - +0.166
+     - +0.167
+     - +0.182
+     - +0.182
+   * - hold shift fast (ns)
+     - +0.085
+     - +0.085
+     - +0.092
+     - +0.092
+   * - IR drop VDD
+     - 0.055%
+     - 0.055%
+     - 0.188%
+     - 0.188%
+   * - IR drop VSS
+     - 0.048%
+     - 0.048%
+     - 0.123%
+     - 0.123%
+
 Release 1.0
 -----------
 

@@ -73,3 +73,11 @@ corr_fp_E,2026-12-21,0860303,mda_corr,detailed placement,1.003,0.000,-0.200,,,24
 corr_E_routed,2026-12-21,0860303,mda_corr,sign-off,1.358,0.000,0.085,,0,251763,52.2,"candidate E routed and signed off; only the record check failed, on wire length 2.8% under release 1.0's (runs/top_floorplan_E.rst)"
 top_fp_E,2026-12-21,0860303 (mouth adjustment not yet in),mda_top,global route,0.933,0.000,0.090,34,,404272,52.8,"candidate E on the partition's placed abstract; 31 of the 34 tracks at the north pin channel's mouth (runs/top_floorplan_E.rst)"
 top_E_routed,2026-12-21,0860303,mda_top,sign-off,0.939,0.000,0.082,7,0,405206,52.9,"candidate E with Metal3 free at the channel mouths; die 6,268,886 um2; failed only levels, goals (a pending row left) and record (runs/top_floorplan_E.rst)"
+release_1_1_corr,2026-12-21,3f9e488,mda_corr,sign-off (whole),1.358,0.000,0.085,0,0,251763,52.2,SIGNOFF PASS with 29 checks (runs/release_1_1.rst)
+release_1_1_top,2026-12-21,3f9e488,mda_top,sign-off (whole),0.966,0.000,0.092,1,0,404588,52.8,"SIGNOFF PASS with 30 checks; die 6,268,886 um2; floorplan check 20 of 20 (runs/release_1_1.rst)"
+release_1_1_flat,2026-12-21,3f9e488,mda_top + 4 x mda_corr,flat timing (routed),0.966,0.000,0.092,,,,,both modes at slow and fast pass (runs/release_1_1.rst)
+release_1_1_corr_eco,2026-12-21,3f9e488,mda_corr_eco,sign-off (whole),1.358,0.000,0.085,,0,251777,52.2,SIGNOFF PASS with 30 checks; 3 cells added 1 removed 0 moved 11 nets rerouted (runs/release_1_1.rst)
+release_1_1_top_eco,2026-12-21,3f9e488,mda_top_eco,sign-off (whole),0.966,0.000,0.092,,0,404588,52.8,SIGNOFF PASS with 31 checks (runs/release_1_1.rst)
+release_1_1_flat_eco,2026-12-21,3f9e488,mda_top + 4 x mda_corr_eco,flat timing (routed),0.966,0.000,0.092,,,,,both modes at slow and fast pass (runs/release_1_1.rst)
+release_1_1_place_corr,2026-12-21,3f9e488,mda_corr,detailed placement,1.003,0.000,-0.200,,,,,"placed stage of the release build, ideal clocks (make timing-mda_corr)"
+release_1_1_place_top,2026-12-21,3f9e488,mda_top,detailed placement,0.815,0.000,-0.190,,,,,"placed stage of the release build, ideal clocks (make timing-mda_top)"
