@@ -81,3 +81,7 @@ release_1_1_top_eco,2026-12-21,3f9e488,mda_top_eco,sign-off (whole),0.966,0.000,
 release_1_1_flat_eco,2026-12-21,3f9e488,mda_top + 4 x mda_corr_eco,flat timing (routed),0.966,0.000,0.092,,,,,both modes at slow and fast pass (runs/release_1_1.rst)
 release_1_1_place_corr,2026-12-21,3f9e488,mda_corr,detailed placement,1.003,0.000,-0.200,,,,,"placed stage of the release build, ideal clocks (make timing-mda_corr)"
 release_1_1_place_top,2026-12-21,3f9e488,mda_top,detailed placement,0.815,0.000,-0.190,,,,,"placed stage of the release build, ideal clocks (make timing-mda_top)"
+release_1_1_release_corr,2026-12-21,3f9e488,mda_corr,sign-off --release,1.358,0.000,0.085,,0,251763,52.2,SIGNOFF PASS with 30 checks on the release_1_1 build (runs/release_1_1.rst)
+release_1_1_release_top,2026-12-21,3f9e488,mda_top,sign-off --release,0.966,0.000,0.092,,0,404588,52.8,SIGNOFF PASS with 31 checks on the release_1_1 build (runs/release_1_1.rst)
+release_1_1_release_corr_eco,2026-12-21,3f9e488,mda_corr_eco,sign-off --release,1.358,0.000,0.085,,0,251777,52.2,SIGNOFF PASS with 31 checks on the release_1_1 build (runs/release_1_1.rst)
+release_1_1_release_top_eco,2026-12-21,3f9e488,mda_top_eco,sign-off --release,0.966,0.000,0.092,,0,404588,52.8,SIGNOFF PASS with 32 checks on the release_1_1 build (runs/release_1_1.rst)
