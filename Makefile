@@ -182,7 +182,7 @@ $(B)/floorplan.def: $(B)/floorplan.odb
 
 # Placement: first placement, scan stitch, global and detailed placement
 PLACE_SOURCES = $(B)/floorplan.hash tools/tools.mk flow/scan/stitch.tcl flow/hooks/scan_stitch.tcl \
-  flow/hooks/check_design.tcl
+  flow/hooks/spares.tcl flow/hooks/spare_sites.py flow/hooks/stitch_and_spares.tcl flow/hooks/check_design.tcl
 $(B)/place.hash: $(B)/floorplan.hash FORCE
 	$(call stamp,$(PLACE_SOURCES),Placement)
 

@@ -44,6 +44,13 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/hooks/scan_stitch.tcl
 export SCAN_CHAINS = clk:0,1,2,3
 export SCAN_MAX_LENGTH = 600
+# Spare clusters go in after global placement, the first beside the mark
+# register at the peak port (doc/spec.rst, section Spare cells).
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/spares.tcl
+export SPARE_REACH = 140
+export SPARE_CLOCK = clk
+export SPARE_MAX_CLUSTERS = 19
+export SPARE_ANCHORS = u_peak.pk_mark_q*
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 
 # Clock tree

@@ -65,10 +65,14 @@ export PLACE_DENSITY = 0.70
 # The chains are stitched after global placement, so that their wiring does
 # not pull on it. Stitched before it, as in the partition, they left six gcell
 # edges over capacity beside the bank column.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/scan_stitch.tcl
+# The spare clusters follow the chains, so that no spare flop joins one.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/stitch_and_spares.tcl
 export SCAN_CHAINS = clk:0,1,2,3,4,5,6,7 rp_clk:8
 export SCAN_MAX_LENGTH = 600
 export SCAN_SYNC_FIRST = *.stage1$$* *_sync.meta$$*
+export SPARE_REACH = 140
+export SPARE_CLOCK = clk
+export SPARE_MAX_CLUSTERS = 24
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 
 # Clock tree
