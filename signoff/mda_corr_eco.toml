@@ -8,31 +8,45 @@ synth = "build/mda_corr_eco/synth.v"
 def = "build/mda_corr_eco/final.def"
 gds = "build/mda_corr_eco/final.gds"
 
-# The invalid-mark ECO on the routed partition. Everything but the mark's own
-# logic stays as the frozen database has it.
-# _22527_ was the AND gate that held bit 31 at 0, and drives nothing once the
-# register takes its new input, so the ECO removes it.
-# u_peak.pk_mark_q loads peak_end_q | ~curv_sign_q under pk_load, which is the
-# change itself.
+# The invalid-mark ECO on the routed partition, wired from spare cells by
+# metal and vias alone. Metal5, TopMetal1 and their vias are held, so that the
+# change costs the masks of Metal1 to Metal4 and Via1 to Via3.
+# spare_00_inv_a, spare_00_o21ai and spare_00_nand3 take the new logic of
+# bit 31, and _22527_, the AND gate that held bit 31 at 0, stays in place
+# with its inputs tied low. u_peak.pk_mark_q loads peak_end_q | ~curv_sign_q
+# under pk_load, which is the change itself.
 [frozen]
 start = "build/mda_corr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["_22527_", "u_peak.pk_mark_q"]
-reason = "_22527_ is the dead gate of the old constant input, and u_peak.pk_mark_q takes the new invalid mark"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers", "logic"]
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1"]
+except = ["u_peak.pk_mark_q"]
+reason = "u_peak.pk_mark_q takes the new invalid mark"
 
-# Bit 31 needs pk_load ? (peak_end_q | ~curv_sign_q) : pk_mark_q. With pk_load
-# and ~peak_end_q already in the layout, that is an AND-OR of four signals,
-# three of the kit's gates, and one more cell is allowed for a buffer.
+# A metal-only change adds, removes, moves and resizes no cell
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 0
 
-# The nets whose pins change are the new gates' outputs (up to 4), the four
-# signals they read, and the removed gate's output and two inputs, 11 in all.
-# Three more are allowed for neighbours that the router moves aside.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The nets whose pins change are the three nets between the spares and the
+# register, the four signals that they read, the old input of the register,
+# the two inputs of the tied-off gate, and up to three tie nets that the
+# spares leave or the tied-off gate joins, 13 in all. Three more are allowed
+# for neighbours that the router moves aside on the lower layers.
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 16
 
 [[mode]]
 name = "func"

@@ -322,6 +322,8 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--inserted-port", action="append", default=[],
                         help="output port that the layout rewires (scan), left out of the comparison")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="register of the layout's spare cells, held apart while its outputs stay open")
     parser.add_argument("--rounds", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -333,6 +335,20 @@ def main():
     differ = [point for point in differ if not (point[0] == "port" and any(
         fnmatch.fnmatchcase(point[1], pattern) for pattern in args.inserted_port))]
     print(f"endpoints compared: {common}, over {args.rounds * 64} random vectors")
+
+    # Spare flops exist in the layout alone, and count only once they drive something
+    def held_spare(name):
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare):
+            return False
+        for design in (frozen, new):
+            if name in design.instances:
+                master, pins = design.instances[name]
+                return not any(pin in library[master]["outputs"] for pin in pins)
+        return False
+    spares = [name for name in only if held_spare(name)]
+    only = [name for name in only if name not in spares]
+    if spares:
+        print(f"spare flops held apart, their outputs open: {len(spares)}")
     for name in only:
         print("in one netlist only:", name)
     for point in differ:
