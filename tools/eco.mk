@@ -1,4 +1,5 @@
-# Invalid-mark ECO on the routed partition, and the top around it, included by the Makefile
+# Invalid-mark ECO on the routed partition, and the top around it, included by the Makefile.
+# The change is wired from the partition's spare cells, on the layers of ECO_LAYERS alone.
 # (make synth-eco route-eco views-eco signoff-eco flat-timing-eco)
 
 ECO_B = build/mda_corr_eco
@@ -19,6 +20,9 @@ ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json, sys; \
 ECO_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 ECO_REGISTERS = u_peak.pk_mark_q$$_DFFE_PN0P_
+# Layers that the change may route on; Metal5 and above are held
+ECO_LAYERS = Metal2-Metal4
+ECO_HELD_LAYERS = Metal5 Via4 TopMetal1 TopVia1
 
 # Each make call runs for one level, with the ECO's folders in place of the
 # frozen ones, so the stock rules and settings serve unchanged.
@@ -46,7 +50,7 @@ $(ECO_B)/eco/cone.txt: $(ECO_B)/synth.v flow/eco/cones.py $(ECO_FROZEN)/synth.v 
 
 $(ECO_B)/eco.hash: $(ECO_B)/eco/cone.txt FORCE
 	$(call stamp,$(ECO_FROZEN)/final.odb $(ECO_FROZEN_RESULTS)/5_route.sdc $(ECO_B)/eco/cone.txt \
-	  flow/eco/eco_route.tcl tools/eco.mk tools/tools.mk $(FUNC_SDC) $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL),Routing|Finishing)
+	  flow/eco/eco_spares.tcl tools/eco.mk tools/tools.mk $(FUNC_SDC) $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL),Routing|Finishing)
 
 # The ECO stage writes the routed database in place of the flow's routing stage
 $(ECO_B)/route.odb: $(ECO_B)/eco.hash $(ECO_B)/eco/cone.txt
@@ -55,7 +59,7 @@ $(ECO_B)/route.odb: $(ECO_B)/eco.hash $(ECO_B)/eco/cone.txt
 	cp $(ECO_FROZEN_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_START_DB=$(ECO_FROZEN)/final.odb ECO_CONE=$(ECO_B)/eco/cone.txt ECO_DB=$(ECO_RESULTS)/5_route.odb \
 	  ECO_LIBS="$(ECO_LIBS)" ECO_SDC=$(FUNC_SDC) ECO_REPORT=$(ECO_B)/eco_report.txt ECO_REPORTS=$(ECO_B)/eco \
-	  $(run_layout_script) flow/eco/eco_route.tcl 2>&1 | tee $(ECO_B)/eco/eco_route.log
+	  ECO_LAYERS=$(ECO_LAYERS) $(run_layout_script) flow/eco/eco_spares.tcl 2>&1 | tee $(ECO_B)/eco/eco_route.log
 	cp $(ECO_RESULTS)/5_route.odb $@
 
 # Final database, DEF, netlist, parasitics and merged GDS by the stock rules
@@ -64,14 +68,19 @@ $(ECO_B)/final.def: $(ECO_B)/route.odb
 	rm -f $(ECO_B)/final.odb $(ECO_B)/final.def $(ECO_B)/final.v $(ECO_B)/final.gds
 	+$(eco_corr_make) -o $(ECO_B)/route.odb $(ECO_B)/final.def $(ECO_B)/final.gds
 	python3 flow/eco/cones.py $(addprefix --lib ,$(ECO_LIBS)) --frozen $(ECO_B)/synth.v --new $(ECO_B)/final.v \
-	  --inserted-port 'scan_out*' --expect | tee $(ECO_B)/eco/final_check.log
+	  --inserted-port 'scan_out*' --spare 'spare_*' --expect | tee $(ECO_B)/eco/final_check.log
 
 .PHONY: eco-route-stage
 eco-route-stage: $(ECO_B)/final.def
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_B)/final.spef
 	python3 flow/eco/rerouted.py --start $(ECO_FROZEN)/final.def --final $(ECO_B)/final.def \
-	  --report $(ECO_B)/eco_report.txt > /dev/null
+	  --report $(ECO_B)/eco_report.txt --held $(ECO_HELD_LAYERS) > /dev/null
 	grep -E '^[a-z]' $(ECO_B)/eco_report.txt
+	cp $(ECO_B)/eco_report.txt $(ECO_B)/eco/held_case.txt
+	if python3 flow/eco/rerouted.py --start $(ECO_FROZEN)/final.def --final $(ECO_B)/final.def \
+	    --report $(ECO_B)/eco/held_case.txt --held $(ECO_HELD_LAYERS) Metal3 > /dev/null; then \
+	  echo "FAIL the held-layer check passed a change on Metal3"; exit 1; fi
+	echo "the held-layer check rejected a change on Metal3, as it must"
 
 endif
 
