@@ -358,6 +358,24 @@ check-power-sources:
 	python3 scripts/power_sources.py --def build/mda_top/final.def | diff signoff/mda_top.power.toml - \
 	  || { echo "FAIL signoff/mda_top.power.toml is not that of build/mda_top/final.def (make power-sources)"; exit 1; }
 
+# Spare clusters of a routed level. The check must also fail with its reach
+# set just below the farthest register that it measured.
+check-spares-%:
+	python3 scripts/spare_reach.py --def build/$*/final.def --targets flow/$*/targets.toml | tee build/$*/spares.txt
+	farthest=$$(sed -n 's/^\(PASS\|FAIL\)  reach: .* at \([0-9.]*\) um from .*/\2/p' build/$*/spares.txt); \
+	test -n "$$farthest"; \
+	if out=$$(python3 scripts/spare_reach.py --def build/$*/final.def --targets flow/$*/targets.toml \
+	    --reach-um $$(awk "BEGIN {print $$farthest - 0.1}")); then \
+	  echo "FAIL the spare check passed with its reach below $$farthest um"; exit 1; fi; \
+	grep '^FAIL  reach' <<< "$$out"
+	echo "spare check of $* ran, and failed as it must with a shorter reach"
+	! grep -q '^FAIL' build/$*/spares.txt
+
+# The ECO partition's spares, with those that the change took into use
+check-spares-eco:
+	python3 scripts/spare_reach.py --def build/mda_corr_eco/final.def --targets flow/mda_corr/targets.toml \
+	  | tee build/mda_corr_eco/spares.txt
+
 # Final floorplan check of a routed level
 check-final-%:
 	python3 scripts/check_floorplan.py --level $* --def build/$*/final.def --config flow/$*/config.mk --stage final
@@ -366,7 +384,8 @@ check-final-%:
 # the project's own checks. Every step runs, and the target fails if any did.
 SIGNOFF_STEPS = signoff-mda_corr views-mda_corr gds-mda_top check-power-sources signoff-mda_top views-mda_top \
   flat-timing clock-report scan-shift-mda_corr scan-shift-mda_top xprop-mda_corr xprop-mda_top \
-  check-final-mda_corr check-final-mda_top signoff-eco flat-timing-eco \
+  check-final-mda_corr check-final-mda_top check-spares-mda_corr check-spares-mda_top signoff-eco check-spares-eco \
+  flat-timing-eco \
   scan-shift-eco-mda_corr scan-shift-eco-mda_top xprop-eco-mda_corr xprop-eco-mda_top handoff
 .PHONY: signoff
 signoff:

@@ -367,9 +367,40 @@ for port in sorted(p for p in ports if p.startswith("scan_in")):
     else:
         faults.append(f"{port} ends after {len(order)} flops without a scan output")
 
+# A spare flop stays off the chains while it is held: shift and data inputs
+# on tie-low nets, reset on a tie-high net and the output open
+def tie_level(net):
+    drivers = [inst for inst, pin in nets.get(net, [])
+               if inst == "PIN" or masters[components[inst]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT"]
+    if len(drivers) != 1 or drivers[0] == "PIN":
+        return None
+    pins = {p for p, v in masters[components[drivers[0]]["master"]]["pins"].items() if v["use"] == "SIGNAL"}
+    return {frozenset({"L_LO"}): 0, frozenset({"L_HI"}): 1}.get(frozenset(pins))
+
+
+def unheld(flop):
+    for pin, level in (("SCE", 0), ("SCD", 0), ("D", 0), ("RESET_B", 1)):
+        if tie_level(net_of.get((flop, pin))) != level:
+            return f"{pin} is on {net_of.get((flop, pin), 'no net')}"
+    loads = [term for term in nets.get(net_of.get((flop, "Q")), []) if term != (flop, "Q")]
+    return f"Q drives {net_of[(flop, 'Q')]}" if loads else None
+
+
+spare_pattern = targets.get("spares", {}).get("pattern")
 on_chains = [flop for _, _, order in chains for flop in order]
-if set(on_chains) != scan_flops:
-    faults.append(f"{len(scan_flops - set(on_chains))} scan flops on no chain")
+held = set()
+unchained = []
+for flop in sorted(scan_flops - set(on_chains)):
+    if spare_pattern and fnmatch.fnmatchcase(flop, spare_pattern):
+        reason = unheld(flop)
+        if reason is None:
+            held.add(flop)
+            continue
+        unchained.append(f"{flop}, a spare whose {reason}")
+    else:
+        unchained.append(flop)
+if unchained:
+    faults.append(f"{len(unchained)} scan flops on no chain ({unchained[0]})")
 limit = targets["scan"]["max_length"]
 domains = {}
 for scan_in, scan_out, order in chains:
@@ -390,6 +421,7 @@ if extra:
     faults.append(f"chains on unplanned clocks {sorted(map(str, extra))}")
 lengths = ", ".join(f"{domain}: {' '.join(map(str, sorted(counts)))}" for domain, counts in domains.items())
 blocks = f", {block_chains} chains into hardened blocks" if block_chains else ""
+blocks += f", {len(held)} held spare flops off the chains" if held else ""
 report("scan", not faults, f"{len(chains)} chains, {len(on_chains)} flops ({lengths}){blocks}" if not faults
        else f"{len(faults)} faults, such as {faults[0]}")
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the cells of a flat netlist: all, without buffers, flops, and area."""
+"""Count the cells of a flat netlist: all, without buffers, flops, spares, and area."""
 import argparse
 import re
 from collections import Counter
@@ -21,11 +21,12 @@ for lib in args.lib:
         if found and cell and cell not in areas:
             areas[cell] = float(found.group(1))
 
+# Cells by master, and whether the instance is a spare
 cells = Counter()
 for line in open(args.netlist):
     found = re.match(r"\s*(\w+)\s+(\\\S+|[\w$.\[\]]+)\s*\(", line)
     if found and found.group(1) in areas:
-        cells[found.group(1)] += 1
+        cells[(found.group(1), found.group(2).lstrip("\\").startswith("spare_"))] += 1
 
 def is_buffer(name):
     return re.search(r"_buf_|_dlygate", name) is not None
@@ -36,11 +37,14 @@ def is_flop(name):
 def is_macro(name):
     return not name.startswith("sg13g2_")
 
-def total(select):
-    return sum(count for name, count in cells.items() if select(name))
+def total(select, spares=None):
+    return sum(count for (name, spare), count in cells.items() if select(name) and spares in (None, spare))
 
-def area(select):
-    return sum(count * areas[name] for name, count in cells.items() if select(name))
+def area(select, spares=None):
+    return sum(count * areas[name] for (name, spare), count in cells.items() if select(name) and spares in (None, spare))
+
+def is_function(name):
+    return not is_buffer(name) and not is_macro(name)
 
 rows = [
     ("all cells", total(lambda name: True), area(lambda name: True)),
@@ -48,8 +52,9 @@ rows = [
     ("buffers", total(is_buffer), area(is_buffer)),
     ("flops", total(is_flop), area(is_flop)),
     ("macros", total(is_macro), area(is_macro)),
-    ("standard cells without buffers", total(lambda name: not is_buffer(name) and not is_macro(name)),
-     area(lambda name: not is_buffer(name) and not is_macro(name))),
+    ("standard cells without buffers", total(is_function), area(is_function)),
+    ("spares", total(lambda name: True, True), area(lambda name: True, True)),
+    ("function cells without buffers and spares", total(is_function, False), area(is_function, False)),
 ]
 for label, count, size in rows:
-    print(f"{label:32s} {count:8d} {size:12.1f} um2")
+    print(f"{label:42s} {count:8d} {size:12.1f} um2")

@@ -2,6 +2,7 @@
 # Scan chains traced through a placed or routed netlist, for the shift simulation
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -442,7 +443,7 @@ class Design:
         return result
 
 
-def trace_chains(design, inputs_cleared):
+def trace_chains(design, inputs_cleared, spare_pattern):
     chains = []
     problems = []
     scan_in = sorted((bit for bit, direction in design.ports.items() if bit.startswith("scan_in[") and direction == "input"),
@@ -527,14 +528,50 @@ def trace_chains(design, inputs_cleared):
         if len(group) > 10:
             problems.append(f"and {len(group) - 10} more flops alike")
 
-    # Full scan: every flop is on exactly one chain
-    missing = [name for index, (name, cell, _) in enumerate(design.insts)
-               if design.cells[cell]["flop"] and index not in on_chain]
+    # Full scan: every flop is on exactly one chain, but for held spares
+    missing = []
+    spares = []
+    for index, (name, cell, _) in enumerate(design.insts):
+        if not design.cells[cell]["flop"] or index in on_chain:
+            continue
+        if spare_pattern and fnmatch.fnmatchcase(name.split("/")[-1], spare_pattern):
+            reason = unheld_spare(design, index)
+            if reason is None:
+                spares.append(index)
+                continue
+            name = f"{name}, a spare whose {reason},"
+        missing.append(name)
     for name in missing[:20]:
         problems.append(f"{name} is on no chain")
     if len(missing) > 20:
         problems.append(f"and {len(missing) - 20} more flops on no chain")
-    return chains, problems
+    return chains, spares, problems
+
+
+# Level of a net driven by a tie cell, None for any other net
+def tie_value(design, net):
+    source = design.driver.get(net) if net else None
+    if source is None or source[0] == "port":
+        return None
+    index, pin = source
+    library = design.cells[design.insts[index][1]]
+    function = library["outputs"].get(pin)
+    if library["inputs"] or function not in ("0", "1"):
+        return None
+    return int(function)
+
+
+# A spare flop off the chains must hold still: shift and data inputs tied
+# low, reset tied high and the output open
+def unheld_spare(design, index):
+    connections = design.insts[index][2]
+    for pin, level in (("SCE", 0), ("SCD", 0), ("D", 0), ("RESET_B", 1)):
+        if tie_value(design, connections.get(pin)) != level:
+            return f"{pin} is on {connections.get(pin) or 'no net'}"
+    output = connections.get("Q")
+    if output and (design.loads.get(output) or output in design.ports):
+        return f"Q drives {output}"
+    return None
 
 
 def stitch_lengths(specs):
@@ -566,7 +603,7 @@ def trace(args):
             raise NetlistError(f"no netlist holds the module {name}")
     design = Design(modules, args.top, cells)
     cleared_inputs = {"scan_mode": 1, "scan_en": 1, "rst_n": 0, "rp_rst_n": 1}
-    chains, problems = trace_chains(design, cleared_inputs)
+    chains, spares, problems = trace_chains(design, cleared_inputs, args.spare_pattern)
 
     # Lengths from the stitch, where its report is given
     stitched = stitch_lengths(args.stitch_report)
@@ -589,6 +626,8 @@ def trace(args):
     lines.append(f"flops on chains: {sum(len(chain['flops']) for chain in chains)}")
     lines.append(f"longest chain: {max((len(chain['flops']) for chain in chains), default=0)} (limit {MAX_LENGTH})")
     lines.append(f"stitch report: {', '.join(args.stitch_report) if args.stitch_report else 'none'}")
+    lines.append(f"held spare flops off the chains: {len(spares)}")
+    lines.extend(f"  {design.insts[index][0]}" for index in spares)
     lines.append("")
     lines.extend(f"FAIL {problem}" for problem in problems)
     lines.append("TRACE FAIL" if problems else "TRACE PASS")
@@ -679,6 +718,8 @@ def main():
     command.add_argument("--require", action="append", default=[])
     command.add_argument("--liberty", action="append", required=True)
     command.add_argument("--stitch-report", action="append", default=[], help="LOG:OFFSET[,OFFSET...]")
+    command.add_argument("--spare-pattern", default="spare_*",
+                         help="instance name of a spare flop, which may stay off the chains while held")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("cut")
