@@ -65,6 +65,32 @@ proc ::launching_registers {sram port} {
   return $found
 }
 
+# An SRAM clock pin joins a tree net through a buffer of its own beside the
+# net's driver, where SRAM_CLOCK_TAP names the cell. Hung on the net
+# straight, the pin's long wire slows the driver and every register below it.
+proc ::tap_clock {clock_pin net} {
+  $clock_pin connect $net
+  if {$::sram_tap_cell eq ""} {
+    return
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  set pin_name [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]
+  insert_buffer -buffer_cell $::sram_tap_cell -load_pins [get_pins $pin_name] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name sram_clock_tap -net_name sram_clock_tap
+}
+
+proc ::untap_clock {clock_pin} {
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  if {$::sram_tap_cell eq ""} {
+    return
+  }
+  odb::dbInst_destroy [[$net getFirstOutput] getInst]
+  odb::dbNet_destroy $net
+}
+
 proc ::clock_arrival_at {pin} {
   set found [get_pins $pin]
   if {[llength $found] != 1} {
@@ -81,6 +107,7 @@ proc ::clock_arrival_at {pin} {
 set sram_lead 0.5
 set sram_lead_tolerance 0.1
 set max_clock_fanout 8
+set ::sram_tap_cell [expr {[info exists ::env(SRAM_CLOCK_TAP)] ? $::env(SRAM_CLOCK_TAP) : ""}]
 set clock_net [[$block findBTerm clk] getNet]
 set srams {}
 set sram_ports {}
@@ -146,10 +173,10 @@ foreach sram [$block getInsts] {
       if {$best eq ""} {
         break
       }
-      $clock_pin connect $best
+      ::tap_clock $clock_pin $best
       estimate_parasitics -placement
       set late [expr {[::clock_arrival_at $sram_name/${port}_CLK] - $target}]
-      $clock_pin disconnect
+      ::untap_clock $clock_pin
       dict set tried $best 1
       if {$late < $chosen_late} {
         set chosen $best
@@ -163,7 +190,7 @@ foreach sram [$block getInsts] {
     if {$chosen eq ""} {
       error "no tree net can take $sram_name/${port}_CLK"
     }
-    $clock_pin connect $chosen
+    ::tap_clock $clock_pin $chosen
     estimate_parasitics -placement
 
     # Buffers before the pin make up what the chosen net leaves early

@@ -70,9 +70,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/stitch_and_spares.tcl
 export SCAN_CHAINS = clk:0,1,2,3,4,5,6,7 rp_clk:8
 export SCAN_MAX_LENGTH = 600
 export SCAN_SYNC_FIRST = *.stage1$$* *_sync.meta$$*
-export SPARE_REACH = 140
+export SPARE_REACH = 145
 export SPARE_CLOCK = clk
-export SPARE_MAX_CLUSTERS = 24
+export SPARE_MAX_CLUSTERS = 32
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 
 # Clock tree
@@ -95,6 +95,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # SRAM inputs are repaired further still, for the swing of the SRAM's hold
 # tables with the edges that routing gives and for the model itself.
 export SRAM_HOLD_MARGIN = 0.22
+# Each bank clock hangs on the tree through a buffer of its own. Hung on the
+# tree net straight, the banks' pins loaded weak leaf drivers and put the bank
+# registers up to 0.46 ns behind the tree's mean (port skew, release 1.1).
+export SRAM_CLOCK_TAP = sg13g2_buf_4
 # In shift the reset ports reach their synchronizers' flops directly, where
 # removal is checked; the functional SDC holds those paths false for hold.
 export RESET_PORTS = rst_n rp_rst_n
