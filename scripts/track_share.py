@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Share of routing tracks taken by local and by through nets over the logic of a top with its partitions in two rows (release 1.0)."""
+"""Share of routing tracks taken by local and by through nets over the logic of a top with its partitions in two rows.
+
+It measures the routed top of release 1.0 (floorplan D, commit 060545b), whose
+figures the specification's floorplan budget quotes. On a top of floorplan E
+or later, with the partitions in one column, it stops with a FAIL line,
+because it looks for the logic between two rows of partitions.
+"""
 import argparse
 import os
 import re
