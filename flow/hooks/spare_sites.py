@@ -72,7 +72,7 @@ def main():
     parser.add_argument("--registers", required=True, help="name, x and y in um, clock net: one register a line")
     parser.add_argument("--reach", type=float, required=True, help="wanted distance from any register to a site, um")
     parser.add_argument("--max-sites", type=int, required=True)
-    parser.add_argument("--step", type=float, default=2.5)
+    parser.add_argument("--step", type=float, default=0.5)
     parser.add_argument("--anchor", action="append", default=[], help="pattern of the registers of the first site")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

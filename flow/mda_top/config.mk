@@ -70,9 +70,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/stitch_and_spares.tcl
 export SCAN_CHAINS = clk:0,1,2,3,4,5,6,7 rp_clk:8
 export SCAN_MAX_LENGTH = 600
 export SCAN_SYNC_FIRST = *.stage1$$* *_sync.meta$$*
-export SPARE_REACH = 145
+export SPARE_REACH = 130
 export SPARE_CLOCK = clk
-export SPARE_MAX_CLUSTERS = 32
+export SPARE_MAX_CLUSTERS = 34
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 
 # Clock tree
