@@ -258,8 +258,10 @@ for cluster in sorted(clusters):
           f"{len(distances):>9} {max(distances, default=0.0):>7.1f} {len(in_use[cluster]):>6}")
 used = [item for cluster in sorted(in_use) for item in in_use[cluster]]
 print(f"spares in use: {len(used)}{': ' if used else ''}{'; '.join(used)}")
-if open_inputs:
-    print(f"spare inputs on no net: {len(open_inputs)}, such as {open_inputs[0]}")
+# A floating input of a spare makes it draw current and cannot be told from a
+# half-made change
+report("inputs", not open_inputs, f"{len(open_inputs)} spare inputs on no net, such as {open_inputs[0]}"
+       if open_inputs else "every spare input is on a net")
 
 distance, name, cluster = farthest
 report("reach", not beyond, f"{registers} registers, the farthest {name} at {distance:.1f} um from {cluster}, "

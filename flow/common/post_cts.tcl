@@ -331,3 +331,10 @@ if {[llength $partitions]} {
 if {[env_var_exists_and_non_empty RESET_REMOVAL_MARGIN]} {
   source $::env(PROJECT_ROOT)/flow/common/reset_removal.tcl
 }
+
+# Spare flops are dont_touch from here on, so that no later repair sizes them
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

@@ -320,13 +320,15 @@ foreach endpoint $endpoints {
   lappend touched_nets $net
 }
 
-# A tie-low net near a cell with room for another input
-proc free_tie_low {inst} {
+# A tie net near a cell with room for another input. The spares that the
+# change takes free their tie inputs, so a net of their own cluster has room
+# for the gates that the change frees.
+proc free_tie {inst} {
   lassign [inst_centre $inst] x y
   set best ""
   set best_distance 1e30
   foreach net [$::block getNets] {
-    if {![string match "spare_*_lo_*" [$net getName]] || ![tie_net $net] || [load_count $net] >= 8} {
+    if {![regexp {^spare_\d+_(lo|hi)_\d+$} [$net getName]] || ![tie_net $net] || [load_count $net] >= 8} {
       continue
     }
     lassign [inst_centre [[driver_of $net] getInst]] cx cy
@@ -337,13 +339,13 @@ proc free_tie_low {inst} {
     }
   }
   if {$best eq ""} {
-    error "ECO: no tie-low net has room for [$inst getName]"
+    error "ECO: no tie net has room for [$inst getName]"
   }
   return $best
 }
 
-# A gate that now drives nothing stays in place with its inputs tied low and
-# its output open, and becomes a spare. Gates behind it follow.
+# A gate that now drives nothing stays in place with its inputs on a tie net
+# and its output open, and becomes a spare. Gates behind it follow.
 proc tie_off {net} {
   if {[load_count $net]} {
     return
@@ -372,7 +374,7 @@ proc tie_off {net} {
     }
     $iterm disconnect
     if {[$iterm isInputSignal]} {
-      set tie [free_tie_low $inst]
+      set tie [free_tie $inst]
       $iterm connect $tie
       lappend ::touched_nets $tie
       lappend inputs $input

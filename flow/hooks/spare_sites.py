@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="wanted distance from any register to a site, um")
     parser.add_argument("--max-sites", type=int, required=True)
     parser.add_argument("--step", type=float, default=0.5)
+    parser.add_argument("--limit", type=float, help="farthest register allowed after the sites are chosen, um")
     parser.add_argument("--anchor", action="append", default=[], help="pattern of the registers of the first site")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -137,6 +138,9 @@ def main():
             out.write(f"{x:.3f} {y:.3f} {clock} {len(served[site])} {far:.1f} {module}\n")
     print(f"spare sites: {len(sites)} for {len(registers)} registers, cover reach {reach:g} um "
           f"(wanted {args.reach:g}, at most {args.max_sites} sites), farthest register {farthest:.1f} um")
+    if args.limit is not None and farthest > args.limit:
+        print(f"FAIL the farthest register is {farthest:.1f} um from its site, over the limit of {args.limit:g} um")
+        return 1
     return 0
 
 

@@ -53,7 +53,8 @@ if {[info exists ::env(SPARE_ANCHORS)]} {
   }
 }
 puts [exec python3 $::env(PROJECT_ROOT)/flow/hooks/spare_sites.py --registers $::env(REPORTS_DIR)/spare_registers.txt \
-  --reach $::env(SPARE_REACH) --max-sites $::env(SPARE_MAX_CLUSTERS) {*}$anchors --out $::env(REPORTS_DIR)/spare_sites.txt]
+  --reach $::env(SPARE_REACH) --max-sites $::env(SPARE_MAX_CLUSTERS) --limit $::env(SPARE_REACH_LIMIT) {*}$anchors \
+  --out $::env(REPORTS_DIR)/spare_sites.txt]
 set centres {}
 set handle [open $::env(REPORTS_DIR)/spare_sites.txt]
 foreach line [split [string trim [read $handle]] "\n"] {

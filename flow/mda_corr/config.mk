@@ -49,6 +49,9 @@ export SCAN_MAX_LENGTH = 600
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/spares.tcl
 export SPARE_REACH = 140
 export SPARE_CLOCK = clk
+# Sites at placement are held 5 um inside the routed check's 150 um, for
+# the drift of legalization
+export SPARE_REACH_LIMIT = 145
 export SPARE_MAX_CLUSTERS = 19
 export SPARE_ANCHORS = u_peak.pk_mark_q*
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl

@@ -72,6 +72,9 @@ export SCAN_MAX_LENGTH = 600
 export SCAN_SYNC_FIRST = *.stage1$$* *_sync.meta$$*
 export SPARE_REACH = 130
 export SPARE_CLOCK = clk
+# Sites at placement are held 5 um inside the routed check's 150 um, for
+# the drift of legalization
+export SPARE_REACH_LIMIT = 145
 export SPARE_MAX_CLUSTERS = 34
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 
