@@ -3,6 +3,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare flops are dont_touch once the tree is built, so that no repair sizes them
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Tree nets below a root net, with their sense
 proc ::tree_nets {root_net} {
   set found {}
@@ -330,11 +337,4 @@ if {[llength $partitions]} {
 # Reset removal, which the functional SDC leaves out
 if {[env_var_exists_and_non_empty RESET_REMOVAL_MARGIN]} {
   source $::env(PROJECT_ROOT)/flow/common/reset_removal.tcl
-}
-
-# Spare flops are dont_touch from here on, so that no later repair sizes them
-foreach inst [$block getInsts] {
-  if {[string match spare_*_flop [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
 }

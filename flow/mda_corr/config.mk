@@ -59,10 +59,14 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too. The SRAM's clock pin joins
 # the tree after it is built, and timing is repaired in the hook once the SDC
-# has been read again against the tree.
+# has been read again against the tree. The tree is balanced, with no skew on
+# purpose, and its leaves are buf_4 cells that drive up to eight sinks; left
+# to choose, the builder took buf_2 leaves with four sinks each and a latency
+# of 1.7 ns, which the top's tree must then match.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
-export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SKEW = 0
+export CTS_SINK_BUFFER = sg13g2_buf_4
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mda_corr/sram_clock_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl

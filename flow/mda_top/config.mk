@@ -83,9 +83,14 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 # the tree after it is built, and timing is repaired in the hook once the SDC
 # has been read again against the tree. The partitions' views carry their
 # own insertion delay, which the tree builder balances against.
+# The tree is balanced, with no skew on purpose, and its leaves are buf_4
+# cells that drive up to eight sinks. Left to choose, the builder took
+# buf_2 leaves with four sinks each once the spares were in: 900 leaves at
+# the top and 1.7 ns in the partition, which put the top at 54.1%.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
-export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SKEW = 0
+export CTS_SINK_BUFFER = sg13g2_buf_4
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/sram_clock_off.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
