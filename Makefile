@@ -371,6 +371,12 @@ check-spares-%:
 	echo "spare check of $* ran, and failed as it must with a shorter reach"
 	! grep -q '^FAIL' build/$*/spares.txt
 
+# Picture of a routed level's spare clusters with their 150 um reach
+spare-map-%:
+	python3 scripts/spare_map.py --def build/$*/final.def --lef build/mda_corr/views/mda_corr.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --out runs/$*_spares.png
+
 # The ECO partition's spares, with those that the change took into use
 check-spares-eco:
 	python3 scripts/spare_reach.py --def build/mda_corr_eco/final.def --targets flow/mda_corr/targets.toml \
