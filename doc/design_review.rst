@@ -351,3 +351,135 @@ release 1.0.
        50.0 to 52.5%, for the 3% that the tree and repairs add.
      - the check fails the candidate partition's placed DEF taken as
        routed (50.7%), which the old bound passed
+
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+For release 1.2 both levels carry spare clusters and the invalid-mark ECO is
+wired from them by metal alone (``doc/spec.rst``, sections Spare cells and
+Late change). A review that had only the requirements, those sections, the
+flow scripts and the layouts of the first trial worked the cases below. S1
+to S10 are its findings, and S11 and S12 came from a review of release 1.1.
+Findings marked open are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The site choice grew the top's reach in 2.5 um steps with no bound.
+       With 32 clusters a trial's farthest register lay 150.8 um from its
+       site at global placement, and one with 23 clusters failed the routed
+       check at 173.2 um.
+     - serious
+     - The top allows 34 clusters (about 1.9% of its cells), the reach
+       grows in 0.5 um steps, and the flow stops if a register lies over
+       145 um from its site at placement, 5 um inside the routed limit.
+     - ``check-spares-mda_top`` in ``runs/release_1_2.rst``; the check
+       fails with its reach just below the figure it measured
+   * - S2
+     - The top had 53.5 to 53.8% utilization with spares in the trials,
+       and the non-spare area varied by 0.48 points between runs, so a
+       release could cross the floorplan check's 54%. The first release
+       run did, at 54.1%: with the spares in place the tree builder took
+       ``buf_2`` leaves of four sinks, 900 leaves at the top, and the
+       partition's tree grew to 1.7 ns of latency, which the top's tree
+       then matched.
+     - serious
+     - Both levels build a balanced tree (no skew on purpose) with
+       ``buf_4`` leaves of up to eight sinks (``CTS_SINK_BUFFER``). The top
+       came to 53.4% and the partition to 52.8%, and the specification
+       gives both levels with and without spares.
+     - ``check-final-mda_top`` in ``runs/release_1_2.rst``
+   * - S3
+     - The ECO stage takes a spare only of the same cell as the cone's gate,
+       and from one cluster. Mapped in isolation, variants of the mark (a
+       second flag, the inverted polarity) came out as ``nor2b``,
+       ``nand2b`` or ``and2``, which no cluster holds, though the cluster can
+       build each of them.
+     - serious, open
+     - To be mapped onto the cluster's own cells (synthesis of the cone
+       against a library of those cells, or a remap in ``cones.py``), with
+       cones allowed to draw on the two or three nearest clusters. The
+       invalid-mark cone maps onto ``spare_00`` as it is.
+     - not covered; the invalid-mark ECO in ``runs/release_1_2.rst``
+   * - S4
+     - Taking a spare flop into use was neither described in full nor
+       supported. Its reset pin must leave the tie-high net, many reset nets
+       are at the fanout limit (186 of 330 in the partition), the scan
+       tracer would compare the chain with the frozen stitch record, and the
+       ECO stage handles gates only.
+     - serious, open
+     - The specification gives the reset step and says the stage does not
+       take flops. The stage is to be extended with a flop step that wires
+       D, reset, Q and the chain and writes a new chain record.
+     - not covered
+   * - S5
+     - Every tie net carries eight inputs, the kit's fanout limit. A gate
+       freed by a change could find no tie-low net with room, unless the
+       spares taken had freed one.
+     - minor
+     - The freed gate takes any tie net of the spares with room, high or
+       low. The spares that a change takes free at least as many inputs as
+       the gates that a like change frees.
+     - the invalid-mark ECO in ``runs/release_1_2.rst``
+   * - S6
+     - The ECO's frozen base is whatever the build folder holds. In a trial
+       the partition was rebuilt between two ECO runs, and the second took
+       a different leaf of ``pk_load``.
+     - minor, open
+     - ``make signoff`` builds the base and the ECO in one run, and the
+       release record gives the SHA-256 of the frozen DEF and GDS that the
+       ECO was made on. A check of the ECO's start against a released base
+       is left to a later change.
+     - ``runs/release_1_2.rst``
+   * - S7
+     - The specification said every net that the ECO does not reroute is
+       held as it is. In a trial one neighbour's Metal2 wire took a jog.
+     - minor
+     - Text corrected. The ECO stage compares every net's wiring by layer
+       and fails on a change to a held layer, and sign-off's frozen table
+       checks the held and base layers.
+     - the held-layer check and its Metal3 case in ``tools/eco.mk``;
+       ``[frozen]`` of ``mda_corr_eco``
+   * - S8
+     - The spare flops stayed free after the tree, so a later repair could
+       size them.
+     - minor
+     - They become dont_touch once the tree is built.
+     - ``flow/common/post_cts.tcl``; every spare flop is still
+       ``sg13g2_sdfrbpq_1`` on the routed layouts (``check-spares-``)
+   * - S9
+     - The spare check only printed a spare input on no net.
+     - minor
+     - It fails on one.
+     - ``scripts/spare_reach.py``
+   * - S10
+     - The top's die area was called the outline's area. It is the L's
+       bounding box, which the die-area goal counts.
+     - minor
+     - Text corrected.
+     - ``doc/spec.rst``, section Spare cells
+   * - S11
+     - The top's clock port skew was 0.463 ns against the sign-off bound of
+       0.5 ns, up from 0.335 ns in release 1.0. The bank clock pins hung
+       straight on tree nets, and their long wires loaded weak leaf drivers
+       (a ``buf_1`` driving 343 um), so that the bank registers below them
+       arrived late. The tree without that step had 0.051 ns of port skew
+       at placement.
+     - serious
+     - Each bank clock pin hangs on its tree net through a ``buf_4`` of its
+       own beside the net's driver (``SRAM_CLOCK_TAP``).
+     - the top's clocks check in ``runs/release_1_2.rst``
+   * - S12
+     - ``scripts/track_share.py`` measures a top with two rows of
+       partitions and fails on floorplan E by design, which nothing said.
+     - minor
+     - Its header and the specification say that it measures release 1.0's
+       routed top and fails on another.
+     - ``doc/spec.rst``, section Floorplan budget

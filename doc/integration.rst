@@ -393,3 +393,39 @@ where it was always 0. The fit leaves marked words out of each pair's mean,
 so the coefficients on ``res`` can differ, and the header word can now carry
 a set invalid-pair mask and void bit, which the frozen design never gave in
 practice. ``interface.rst`` gives both words with examples.
+
+From release 1.2 the ECO is metal-only. It is wired from spare cells that
+the partition master already holds, ties off the gate it frees, and changes
+only Metal1 to Metal4 and Via1 to Via3. Metal5, TopMetal1 and their vias, all
+cells and the fill are those of the frozen master, so a die whose base layers
+are already made takes the change on new lower-metal masks alone.
+
+Later metal-only changes
+------------------------
+
+Both levels carry spare clusters in their base layers (``spec.rst``, section
+Spare cells). A later change to either level is made the same way as the
+invalid-mark ECO:
+
+1. Write the RTL change as a patch in ``eco/`` and check it with
+   ``make test-eco``.
+2. ``make route-eco`` synthesizes the patched copy, finds the changed
+   registers' cones against the frozen netlist
+   (``build/mda_corr_eco/eco/cone.txt``), takes each cone gate from the
+   nearest cluster that holds free spares of every cell in the cone, moves
+   the changed registers' inputs, ties off the gates that then drive
+   nothing, and routes only the touched nets on ``ECO_LAYERS``
+   (``tools/eco.mk``). It fails if a cell was added, moved, resized or
+   removed, or if a held layer (``ECO_HELD_LAYERS``) changed.
+3. ``make views-eco``, ``gds-top-eco`` and ``signoff-eco`` rebuild the
+   views, merge the top's GDS and sign off both levels, whose ``[frozen]``
+   tables keep the base layers and the held layers.
+
+A cone gate must exist in the cluster as the same cell. The stage handles
+changes to the logic in front of existing registers. It does not take a
+spare flop into use: a change that adds a register would need the stage
+extended to wire the cluster's flop and to join it to the nearest chain of
+its clock domain, as the specification describes. ``make check-spares-eco``
+lists the spares in use after the change. The stage is written for the
+partition; a change to the top would need it pointed at the top's
+database.

@@ -193,7 +193,11 @@ Input hold is large at the slow corner: 1.04 to 1.07 ns on data and byte
 mask and 0.97 to 1.11 ns on the address at a 192 ps clock slew, and 0.40 ns
 at the fast corner. The SRAM clock pins are therefore taken from the tree
 about 0.5 ns ahead of the registers that drive them, and hold buffers in the
-pin channels cover the rest. ``A_DLY`` and ``B_DLY`` are tied high and the
+pin channels cover the rest. At the top each bank clock pin hangs on its
+tree net through a ``sg13g2_buf_4`` of its own, placed beside the net's
+driver. In release 1.1 the pins hung on the nets directly, and their long
+wires loaded weak leaf drivers, so that the bank registers below them
+arrived up to 0.463 ns after the tree's mean. ``A_DLY`` and ``B_DLY`` are tied high and the
 BIST pins are tied off inside the wrappers.
 
 Hold margin at the SRAM inputs
@@ -496,7 +500,9 @@ the routed top of ``release_1_0``, 100 um windows of the strip at 0.6 to 0.8
 cell density used 21% of their upright tracks and 15% of their crosswise
 ones for nets with a pin in the window, and 14% and 7% for nets passing
 through (``scripts/track_share.py``, over the raw tracks, 4.17 upright and
-4.76 crosswise a micron). At the inner corner of E the strip has
+4.76 crosswise a micron). The script measures that release's two rows of
+partitions and fails on a top of floorplan E, so it is run from release
+1.0's checkout. At the inner corner of E the strip has
 268.88 x 4.17 = 1,120 upright tracks, and the 510 nets crossing it take 46%
 of them. With 21% for the cells' own nets that is 67%, under the 70 to 85%
 that the router's layer adjustments leave on Metal2 and Metal4. The strip
@@ -530,6 +536,130 @@ The requirement allows 3% per rail. The two levels' drops add, so the top is
 given 2%, fed at its TopMetal2 straps where they meet the die edge, and each
 partition 1%, fed at its own supply pins.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late change
+can be made in metal alone. The spares stand in clusters, and every cluster
+of a level holds the same cells.
+
+.. list-table:: Spare cluster, both levels
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held
+   * - ``sg13g2_sdfrbpq_1``, the scan flop of the design's registers
+     - 1
+     - ``D``, ``SCD`` and ``SCE`` low, ``RESET_B`` high
+   * - ``sg13g2_inv_1``
+     - 2
+     - high
+   * - ``sg13g2_nand2_1``, ``sg13g2_nand3_1``
+     - 1 each
+     - high
+   * - ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - low
+   * - ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - low
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the reset and the first seven gate inputs
+   * - ``sg13g2_tielo``
+     - 2
+     - drive the other 16 inputs
+
+The cluster covers the invalid-mark change (an inverter, an OR-AND-invert
+and a three-input NAND) with an inverter over, and leaves a NAND, a NOR, an
+AND-OR-invert, a mux and an XNOR for the next change. Inputs go to tie cells
+and never to the rails, because a rail connection can only be cut in the
+base layers. Each tie cell drives eight inputs at most, the kit's fanout
+limit. Outputs are left open.
+
+Cluster sites follow the registers. After global placement a set cover over
+the registers' positions picks each site at a register, choosing next the
+one that brings the most registers within reach, and each site then moves
+to the register that shortens the longest distance in its group. In the
+partition the first site is the mark register ``pk_mark_q`` beside the peak
+port, the reach is 140 um and at most 19 clusters are allowed. The other
+sites fall where registers are dense: along the lag lanes and the window,
+the surface control, the read prefetch and the peak finder. At the top the
+search starts at 130 um and allows 34 clusters, and the reach grows in
+0.5 um steps until the cover fits. The sites fall along the logic strip, by
+module as in the floorplan budget, and along the two pin channels beside
+the banks' own registers (``runs/mda_top_spares.png``). At either level the flow stops if a register then lies more
+than 145 um from its site, 5 um inside the final limit, for the drift of
+legalization. The layout's own check, ``make check-spares-LEVEL``
+(``scripts/spare_reach.py``), then measures the distance from every register
+to the middle of its nearest cluster on the routed layout. It must be
+150 um or less, and the spares must be 1 to 2% of the level's standard
+cells, counted without fill, tap and antenna cells.
+
+Spares stay as they are through the flow. The gates and tie cells are
+dont_touch from the moment they are placed, so repair neither sizes nor
+removes them. The flop becomes dont_touch only once the tree is built,
+because the tree builder stops on a clock pin of a dont_touch cell. It joins
+the tree as a sink on ``clk``, or on
+``rp_clk`` where its site is an ``rp_clk`` register, and never behind a
+clock gate. Its scan and data inputs stay tied low, so a later change never
+touches the tree. The floorplan check and the scan tracer accept a flop off
+the chains only while it is held that way, and fail it once its output
+drives anything.
+
+A spare flop taken into use joins the chain of its clock domain nearest to
+it: its ``SCD`` takes the output of the chain's flop before it, the next
+flop's ``SCD`` takes its ``Q``, its ``SCE`` moves to the chain's
+``scan_en`` net, and its ``RESET_B`` leaves the tie-high net for a nearby
+reset net with room under the fanout limit. All of this is metal, the chain
+grows by one, and full scan holds. The ECO stage does not do this yet
+(``doc/design_review.rst``, S4).
+
+A gate that a metal-only change frees stays in place with its inputs moved
+to a nearby tie net and its output open, and becomes a spare. The spares
+taken by a change free their own tie inputs, so a tie net of their cluster
+has room for the freed gate's inputs, and a tie-high net serves as well as
+a tie-low one.
+
+The clock trees of both levels are balanced, with no skew on purpose, and
+their leaves are ``sg13g2_buf_4`` cells driving up to eight sinks. Left to
+choose once the spares were in, the tree builder took ``buf_2`` leaves of
+four sinks: the partition's latency rose to 1.7 ns, the top's tree grew to
+match it, and the top came to 54.1% utilization. With ``buf_4`` leaves the
+latency is 1.34 ns in the partition and 2.12 ns at the top (slow corner).
+
+.. list-table:: Spares and utilization (``release_1_2``, routed)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells (share)
+     - Spare area
+     - Farthest register
+     - Utilization with spares
+     - Without
+   * - ``mda_corr``
+     - 17
+     - 221 (1.43% of 15,413)
+     - 2,899 um2
+     - 141.9 um
+     - 52.8%
+     - 52.2%
+   * - ``mda_top``
+     - 34
+     - 442 (1.93% of 22,885)
+     - 5,799 um2
+     - 145.1 um
+     - 53.4%
+     - 52.7%
+
+Utilization without spares takes the spares' area off the routed cell
+area. Both levels stay within the floorplan check's 52 to 54% and the
+outlines do not change, so the die-area goals hold (partition 597,794 um2
+against 601,100, top 6,268,886 um2 against 6,300,000, the L's bounding box).
+The cell counts in the README leave the spares out.
+
 Test
 ----
 
@@ -551,15 +681,37 @@ tied low, and every peak word leaves with bit 31 clear. The partition also
 registers the end flag (``peak_end_q``) and the sign of c (``curv_sign_q``).
 Both are loaded when the divide starts and held until the peak word register
 loads, so they always belong to the word being loaded, and an assertion in
-``peak_finder`` checks this. Synthesis keeps the three registers. No spare
-gates were placed in the frozen layout.
+``peak_finder`` checks this. Synthesis keeps the three registers.
 
 The ECO loads ``pk_mark_q`` with ``peak_end_q | ~curv_sign_q`` on the same
 enable as the rest of the word, and removes the tied ``mark`` input of
-``peak_finder``. It lands on the partition master with its outline and pins
-kept, and its few new cells are placed beside ``peak_finder``. The RTL, model
-and bench changes stand as a patch in ``eco/``, which make applies to a copy
-of the sources (``eco/README.rst``).
+``peak_finder``. The RTL, model and bench changes stand as a patch in
+``eco/``, which make applies to a copy of the sources (``eco/README.rst``).
+
+The change lands on the routed partition master as a metal-only ECO. Its
+cone in the patched synthesis is a three-input NAND, an OR-AND-invert and an
+inverter, and these are taken from the spare cluster beside the mark
+register (``spare_00``). The AND gate that held bit 31 low stays in place
+with its inputs moved to one of the cluster's tie nets and its output open. No
+cell is added, moved, resized or removed, and the fill stays where it was.
+Only the nets whose pins change are routed again: the three nets between
+the spares and the register, the four signals they read, the register's old
+input, the two inputs of the tied-off gate and up to three tie nets, 13 at
+most. ``signoff/mda_corr_eco.toml`` allows three more for neighbours that
+the router moves aside. The end flag and curvature sign registers stand
+about 310 um (Manhattan) from the mark register, so the NAND's inputs are
+the longest of the new wires.
+
+The ECO routes on Metal2 to Metal4, with Via1 to Via3 and the pin access on
+Metal1, and holds Metal5, TopMetal1 and their vias (Via4, TopVia1), so that
+the change costs the masks of Metal1 to Metal4 and Via1 to Via3 alone. Every
+net that the ECO does not route again is marked dont_touch for the detailed
+route. The router can still give a neighbour's lower-layer wire a jog (one
+net on Metal2 in a trial), so the ECO stage compares every net's wiring
+with the frozen DEF and fails on a change to a held layer, and the sign-off
+command's frozen table checks the held layers and the base layers again. An antenna violation on a new wire would be mended in metal by the
+router, since a diode is a base-layer change. The top around the ECO
+partitions keeps its netlist and DEF byte for byte.
 
 As an example, take a pair whose look b lies 45 bins after look a in range
 block 3. The correlation still rises at k = +31, so the peak is at l = 63 and

@@ -3,15 +3,97 @@ Invalid-mark ECO on the routed partition
 
 Bit 31 of the peak word now loads ``peak_end_q | ~curv_sign_q`` under the
 existing ``pk_load`` enable, where the frozen partition loaded a constant 0.
-The change landed on the routed and signed-off database of ``build/mda_corr``
-with its outline, pins and pin order kept, and the top went through sign-off
-again around four copies of the changed partition. The top's own netlist and
-DEF are the frozen ones, byte for byte. The targets are ``make synth-eco``, ``route-eco``,
-``views-eco`` and ``signoff-eco``, and ``make flat-timing-eco`` (tools/eco.mk,
-with the layout scripts in ``flow/eco``).
+From release 1.2 the change is a metal-only ECO. It is wired from spare cells
+that the routed partition master already holds, and it changes Metal1 to
+Metal4 and Via1 to Via3 alone. Cells, fill, Metal5, TopMetal1 and their vias
+stay as the frozen master has them, and the top went through sign-off again
+around four copies of the changed partition with its own netlist and DEF
+kept byte for byte. The targets are ``make synth-eco``, ``route-eco``,
+``views-eco``, ``signoff-eco`` and ``flat-timing-eco`` (tools/eco.mk, with
+the layout scripts in ``flow/eco``).
 
-How the ECO is made
--------------------
+Metal-only ECO (release 1.2)
+----------------------------
+
+Synthesis of the patched tree and ``flow/eco/cones.py`` find the cone as
+before (next section): a three-input NAND, an OR-AND-invert and an inverter
+in front of ``u_peak.pk_mark_q`` D, which reuse the layout's own ``pk_load``
+and inverted end flag.
+
+``flow/eco/eco_spares.tcl`` then runs on the frozen routed database. It
+ranks the spare clusters by their distance from the changed register and
+takes the nearest one that holds a free spare of every cell in the cone (a
+spare is free while its inputs are on tie nets and its output is open).
+Each spare leaves its tie nets and takes its gate's connections, the
+register's D pin moves onto the new net, and the gate that then drives
+nothing keeps its place with its inputs on the nearest tie-low net with
+room under the fanout limit of 8 and its output open. The script fails if
+any cell was added, moved, resized or removed. Every net whose pins changed
+loses its wires and is given Metal2 to Metal4 (``set_net_routing``), every
+other signal net is marked dont_touch, and the incremental global route and
+the detailed route follow, with antenna violations mended by metal bridges
+alone. The fill is never removed. The stock finishing step then writes the
+final database, DEF, netlist and SPEF and merges the GDS.
+
+``flow/eco/rerouted.py`` compares the routed wiring of every net in the
+frozen and the ECO DEF, lists the nets and layers that differ, and fails if
+a held layer (``ECO_HELD_LAYERS``: Metal5, Via4, TopMetal1, TopVia1)
+changed. The make rule runs it a second time with Metal3 added to the held
+layers, and that run must fail.
+
+What it changed in ``release_1_2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/mda_corr_eco/eco_report.txt`` of the release run, with the net
+lists folded::
+
+    spare cluster used: spare_00
+    spares taken into use: 3
+      spare_00_inv_a sg13g2_inv_1 for _22582_
+      spare_00_o21ai sg13g2_o21ai_1 for _22581_
+      spare_00_nand3 sg13g2_nand3_1 for _12807_
+    cells tied off: 1
+      _22527_ sg13g2_and2_1
+    cells added, moved or removed: 0
+    nets added: 3
+    nets removed: 1
+    nets whose pins changed, routed anew on Metal2-Metal4: 11
+    nets whose wiring differs from the frozen DEF: 12 (3 new, 1 removed)
+      _00603_ _11175_ _11295_ eco_mark_net_1 eco_mark_net_2 eco_mark_net_3
+      net740 output_net2040 pk_data[31] spare_00_hi_1 spare_00_lo_1
+      u_peak.curv_sign_q
+    layers whose wiring changed: Metal2 (12 nets), Metal3 (10 nets),
+      Metal4 (3 nets), Via1 (12 nets), Via2 (10 nets), Via3 (3 nets)
+    held layers: Metal5 Via4 TopMetal1 TopVia1, unchanged
+
+``spare_00`` stands beside the mark register, 12.5 um from it. The NAND
+reads ``u_peak.curv_sign_q`` and the inverted end flag (``_11295_``), whose
+registers stand about 310 um away (Manhattan), so those two nets carry most
+of the new wire. The tied-off AND gate's inputs went to the cluster's tie
+nets, which the three spares had left. No neighbour was moved in this run;
+in an earlier trial one neighbour's Metal2 wire took a jog. The held-layer
+check then ran once more with Metal3 added to the held layers, and failed
+as it must. The frozen base was ``build/mda_corr/final.def`` of the same
+run (SHA-256 9b43a491...71d35), with its GDS ce825711...a147eab.
+
+The sign-off command's ``[frozen]`` table on the ECO partition passed
+13 of 13 items: ports, pins, pin order, outline, placement, clock tree,
+base layers (the same cells in the same places, fill included) and logic
+outside ``u_peak.pk_mark_q`` with 0 changes each, and 0 changes on Metal5,
+Via4, TopMetal1 and TopVia1. Its figures are 0 cells added, removed, moved
+and resized and 12 nets rerouted, within the goals of 0 and 16. The
+level's other checks passed as for the frozen partition, routing, antenna,
+DRC and LVS included (``runs/release_1_2.rst``).
+
+The all-layer ECO of releases 1.0 and 1.1
+-----------------------------------------
+
+The rest of this record describes the ECO as it was made before the base
+layers held spares. It added three new cells and removed the gate that held
+bit 31 low.
+
+How the ECO was made
+~~~~~~~~~~~~~~~~~~~~
 
 We synthesize the patched tree (``build/eco/tree``) with the partition's own
 recipe, the same script, settings and kept registers as the frozen netlist.

@@ -1,6 +1,117 @@
 Hand-off of both levels
 =======================
 
+Release 1.2
+-----------
+
+The last step of ``release_1_2`` (``runs/release_1_2.rst``, commit e2d4573)
+is ``make handoff``, which gathered every item of both levels, frozen and
+after the metal-only ECO, from that run's build into ``build/handoff/frozen/``
+and ``build/handoff/eco/`` (313 MB each). Every item was built and the views
+of all four pass their check::
+
+    LEF build/handoff/frozen/mda_corr/mda_corr.lef: 150 pins (148 signal), outline of 1 rectangles
+    Liberty build/handoff/frozen/mda_corr/mda_corr_slow.lib (slow): 141 ports with their arcs, mean clock to output 2.443 ns
+    Liberty build/handoff/frozen/mda_corr/mda_corr_fast.lib (fast): 141 ports with their arcs, mean clock to output 1.035 ns
+    PASS views of build/handoff/frozen/mda_corr/mda_corr.lef
+    LEF build/handoff/frozen/mda_top/mda_top.lef: 217 pins (215 signal), outline of 2 rectangles
+    Liberty build/handoff/frozen/mda_top/mda_top_slow.lib (slow): 198 ports with their arcs, mean clock to output 2.667 ns
+    Liberty build/handoff/frozen/mda_top/mda_top_fast.lib (fast): 198 ports with their arcs, mean clock to output 1.140 ns
+    PASS views of build/handoff/frozen/mda_top/mda_top.lef
+    PASS views of build/handoff/eco/mda_corr/mda_corr.lef
+    PASS views of build/handoff/eco/mda_top/mda_top.lef
+
+The ECO partition's ``pin_order.csv`` is the frozen one's, line for line.
+The spare cells of both masters lie inside their layouts and do not
+appear in the views. Before and after the ECO, written by
+``scripts/handoff_figures.py`` into ``build/handoff/figures.rst`` and copied
+here. Slack is the worst of each mode and corner, in ns, from the sign-off
+reports; the drop is the worst static drop against 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mda_corr`` frozen
+     - ``mda_corr`` eco
+     - ``mda_top`` frozen
+     - ``mda_top`` eco
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - setup func slow (ns)
+     - +1.361
+     - +1.361
+     - +1.186
+     - +1.186
+   * - setup func typ (ns)
+     - +2.436
+     - +2.436
+     - +2.524
+     - +2.524
+   * - setup func fast (ns)
+     - +2.901
+     - +2.901
+     - +3.073
+     - +3.073
+   * - hold func slow (ns)
+     - +0.319
+     - +0.319
+     - +0.319
+     - +0.319
+   * - hold func typ (ns)
+     - +0.160
+     - +0.160
+     - +0.168
+     - +0.168
+   * - hold func fast (ns)
+     - +0.072
+     - +0.072
+     - +0.089
+     - +0.089
+   * - setup shift slow (ns)
+     - +23.004
+     - +23.004
+     - +6.869
+     - +6.869
+   * - setup shift typ (ns)
+     - +24.152
+     - +24.152
+     - +7.536
+     - +7.536
+   * - setup shift fast (ns)
+     - +24.818
+     - +24.817
+     - +7.897
+     - +7.897
+   * - hold shift slow (ns)
+     - +0.319
+     - +0.319
+     - +0.319
+     - +0.319
+   * - hold shift typ (ns)
+     - +0.160
+     - +0.160
+     - +0.164
+     - +0.164
+   * - hold shift fast (ns)
+     - +0.072
+     - +0.072
+     - +0.073
+     - +0.073
+   * - IR drop VDD
+     - 0.051%
+     - 0.051%
+     - 0.161%
+     - 0.161%
+   * - IR drop VSS
+     - 0.043%
+     - 0.043%
+     - 0.118%
+     - 0.118%
+
 Release 1.1
 -----------
 

@@ -85,3 +85,17 @@ release_1_1_release_corr,2026-12-21,3f9e488,mda_corr,sign-off --release,1.358,0.
 release_1_1_release_top,2026-12-21,3f9e488,mda_top,sign-off --release,0.966,0.000,0.092,,0,404588,52.8,SIGNOFF PASS with 31 checks on the release_1_1 build (runs/release_1_1.rst)
 release_1_1_release_corr_eco,2026-12-21,3f9e488,mda_corr_eco,sign-off --release,1.358,0.000,0.085,,0,251777,52.2,SIGNOFF PASS with 31 checks on the release_1_1 build (runs/release_1_1.rst)
 release_1_1_release_top_eco,2026-12-21,3f9e488,mda_top_eco,sign-off --release,0.966,0.000,0.092,,0,404588,52.8,SIGNOFF PASS with 32 checks on the release_1_1 build (runs/release_1_1.rst)
+spare_trial_corr,2026-12-21,uncommitted,mda_corr,routed (flow report),1.249,0.000,0.092,0,0,256170,53.2,first spares: 16 then 17 clusters by k-center and set cover; placement to routing in under a minute (doc/spec.rst section Spare cells)
+spare_trial_top_23,2026-12-21,uncommitted,mda_top,routed (flow report),,,,,0,412025,53.8,23 clusters at 2% of the function cells: farthest register 173.2 um; led to 32 and then 34 clusters (doc/design_review.rst S1)
+clock_tap_trial,2026-12-21,uncommitted,mda_top,sign-off clocks and slack only,1.195,0.000,0.083,,,412025,53.8,bank clocks through their own buf_4 tap: port skew 0.227 ns against 0.463 in release 1.1 (doc/design_review.rst S11)
+release_1_2_first,2026-12-21,9fbf80a,both levels and the ECO,make signoff (status 2),,,,,0,413905,54.1,"every step passed but check-final-mda_top: 54.1% with buf_2 tree leaves (doc/design_review.rst S2, runs/release_1_2.rst)"
+tree_trials_top,2026-12-22,uncommitted,mda_top,routed (flow report),,,,,,,53.3 to 54.6,"tree and area trials on the first run's inputs: load ratio 0.8 54.6%, skew 0.22 54.1%, buf_4-only list 54.1%; balanced tree with buf_4 leaves 53.4% with +1.19 ns (runs/release_1_2.rst)"
+release_1_2_corr,2026-12-22,e2d4573,mda_corr,sign-off (whole),1.361,0.000,0.072,0,0,254424,52.8,"SIGNOFF PASS with 29 checks; 17 spare clusters, 1.43%, farthest register 141.9 um (runs/release_1_2.rst)"
+release_1_2_top,2026-12-22,e2d4573,mda_top,sign-off (whole),1.186,0.000,0.073,2,0,409017,53.4,"SIGNOFF PASS with 30 checks; port skew 0.267 ns; 34 spare clusters, 1.93%, farthest register 145.1 um (runs/release_1_2.rst)"
+release_1_2_flat,2026-12-22,e2d4573,mda_top + 4 x mda_corr,flat timing (routed),1.185,0.000,0.074,,,,,both modes at slow and fast pass (runs/release_1_2.rst)
+release_1_2_eco_corr,2026-12-22,e2d4573,mda_corr_eco,metal-only ECO and sign-off,1.361,0.000,0.072,,0,254424,52.8,"SIGNOFF PASS with 30 checks; 3 spares taken, 0 cells added, 12 nets rerouted on Metal2 to Metal4, held layers unchanged (runs/eco_layout.rst)"
+release_1_2_eco_top,2026-12-22,e2d4573,mda_top_eco,sign-off (whole),1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 31 checks; frozen 8 of 8 (runs/release_1_2.rst)
+release_1_2_eco_flat,2026-12-22,e2d4573,mda_top + 4 x mda_corr_eco,flat timing (routed),1.185,0.000,0.074,,,,,both modes at slow and fast pass (runs/release_1_2.rst)
+release_1_2_release_corr,2026-12-22,e2d4573,mda_corr,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 30 checks on the release_1_2 build (runs/release_1_2.rst)
+release_1_2_release_top,2026-12-22,e2d4573,mda_top,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 31 checks on the release_1_2 build (runs/release_1_2.rst)
+release_1_2_release_corr_eco,2026-12-22,e2d4573,mda_corr_eco,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 31 checks on the release_1_2 build (runs/release_1_2.rst)
