@@ -99,3 +99,5 @@ release_1_2_eco_flat,2026-12-22,e2d4573,mda_top + 4 x mda_corr_eco,flat timing (
 release_1_2_release_corr,2026-12-22,e2d4573,mda_corr,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 30 checks on the release_1_2 build (runs/release_1_2.rst)
 release_1_2_release_top,2026-12-22,e2d4573,mda_top,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 31 checks on the release_1_2 build (runs/release_1_2.rst)
 release_1_2_release_corr_eco,2026-12-22,e2d4573,mda_corr_eco,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 31 checks on the release_1_2 build (runs/release_1_2.rst)
+release_1_2_release_top_eco,2026-12-22,e2d4573,mda_top_eco,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 32 checks on the release_1_2 build (runs/release_1_2.rst)
+release_1_2_sram_hold,2026-12-22,e2d4573,mda_top,bank-input hold (routed),,,0.089,,,,,"worst on B_ADDR at the fast corner, every bank input positive (runs/release_1_2.rst)"
