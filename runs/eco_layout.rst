@@ -16,9 +16,9 @@ Metal-only ECO (release 1.2)
 ----------------------------
 
 Synthesis of the patched tree and ``flow/eco/cones.py`` find the cone as
-before (next section): a three-input NAND, an OR-AND-invert and an inverter
-in front of ``u_peak.pk_mark_q`` D, which reuse the layout's own ``pk_load``
-and inverted end flag.
+before (section How the ECO was made, below): a three-input NAND, an
+OR-AND-invert and an inverter in front of ``u_peak.pk_mark_q`` D, which
+reuse the layout's own ``pk_load`` and inverted end flag.
 
 ``flow/eco/eco_spares.tcl`` then runs on the frozen routed database. It
 ranks the spare clusters by their distance from the changed register and
@@ -120,7 +120,7 @@ for the frozen partition. The views are written by the same rules, one corner
 to a session.
 
 What it changed
----------------
+~~~~~~~~~~~~~~~
 
 From ``build/mda_corr_eco/eco_report.txt``, with the net lists folded::
 
@@ -154,7 +154,7 @@ layout netlist against the new synthesis fails on ``u_peak.pk_mark_q``, as it
 must.
 
 Sign-off of the partition
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/mda_corr_eco.toml`` holds the frozen database with a ``[frozen]``
 table on ports, pins, pin order, outline, placement, clock tree and logic.
@@ -185,7 +185,7 @@ in its time stamps. The second whole run, with ``--record``, passed::
     SIGNOFF PASS mda_corr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Sign-off of the top
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``signoff/mda_top_eco.toml`` reads the ECO partition through its new LEF,
 Liberty views and GDS, and takes its sign-off report for the levels check.
@@ -222,7 +222,7 @@ configuration named ``mda_top_eco``. Every other check passed, levels
 included (``build/signoff/mda_corr_eco/report.json says PASS``).
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``make flat-timing-eco`` links the top's netlist from its ECO sign-off run
 with the ECO partition's under all four instances, and reads each level's
@@ -236,7 +236,7 @@ sign-off SPEF, the partition's once for each instance::
 All four pass with no failing endpoint in the top or any partition.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 The frozen figures are those of ``release_1.rst``.
 
@@ -314,7 +314,7 @@ at the workload went from 11.6985 to 11.6989 mW in the partition and stayed
 at 76.2 mW at the top.
 
 What failed or was not checked
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The frozen database has no spare gates beside ``peak_finder``, though the
   specification says it does. The ECO used new cells instead.
@@ -335,7 +335,7 @@ What failed or was not checked
 - The kit's DRC density rules were not checked, as at the frozen sign-off.
 
 In release 1.0
---------------
+~~~~~~~~~~~~~~
 
 Since these runs, ``signoff/mda_top_eco.toml`` has a ``[frozen]`` table again.
 Its start is ``build/mda_top_eco/frozen_start.def``, written from the frozen
@@ -358,7 +358,7 @@ was clean in both modes at both corners, with the same worst slacks as
 before the ECO (setup +1.115 ns and hold +0.060 ns in the functional mode).
 
 In release 1.1
---------------
+~~~~~~~~~~~~~~
 
 ``release_1_1`` (``runs/release_1_1.rst``, commit 3f9e488) ran the same ECO
 stage on the master of floorplan E, 1,105.92 x 540.54 um with every pin on
