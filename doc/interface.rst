@@ -384,7 +384,7 @@ A frame leaves as four words on ``res``: the header, then c(0), c(1), c(2).
      - void: set when the mask is not zero, since a shift of zero for a
        missing pair biases every coefficient
    * - 14
-     - 0
+     - throttle flag (see below); 0 before release 1.3's change at the top
    * - 13:12
      - identity of the pseudo-inverse used (count of applied commits,
        modulo 4)
@@ -398,6 +398,39 @@ result word is always a header. ``FRAMES`` and the header's frame count
 advance when c(2) is loaded into the output register. While a frame's words
 wait on ``res``, the fit holds ``pk_ready`` low, so a long stall holds the next
 frame's peak words in the partitions and, behind them, the ingest.
+
+Throttle flag
+~~~~~~~~~~~~~
+
+Release 1.3 changes the top by metal alone so that header bit 14 tells the
+FFT engine's controller which frames came late because the estimator
+throttled the look stream. All terms below are at the ports, with signals
+sampled at rising edges of ``clk``.
+
+- A *held cycle* is a rising edge of ``clk`` at which ``lk_valid`` is 1 and
+  ``lk_ready`` is 0. ``lk_data`` and ``lk_side`` do not matter.
+- The *load edge* of a header is the rising edge after which ``res_valid``
+  is 1 and ``res_data`` holds that header for the first time. Under
+  back-pressure the header then stays on ``res`` until ``res_ready`` takes it;
+  those later cycles are not load edges.
+- The *window* of a header runs from the load edge of the previous header,
+  that edge included, up to the header's own load edge, that edge excluded.
+  A held cycle at a header's own load edge therefore counts for the next
+  header, and so do held cycles while a loaded header waits on ``res``.
+- For the first header after a core reset, the window starts at the third
+  rising edge of ``clk`` after ``rst_n`` rises, which is the first edge at
+  which the core is out of reset (the reset synchronizer has two stages).
+  Held cycles before that edge, in reset or in the two edges of the
+  synchronizer, do not count.
+- Bit 14 of a header is 1 if its window holds at least one held cycle, and
+  0 otherwise.
+
+After a core reset ``lk_ready`` stays low until the first settings set is
+armed, so a source that raises ``lk_valid`` early sets the flag of the first
+header. A core reset in mid-frame clears the flag with the rest of the core,
+and the window of the first header after it starts as above. A register-port
+reset (``rp_rst_n`` alone) does not touch the flag. In shift and capture
+modes the flag is an ordinary scan register.
 
 Register port
 -------------

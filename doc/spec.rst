@@ -223,6 +223,30 @@ sign-off constraints do not change. A rebuild with it lost up to 0.19 ns at
 the fast corner between the estimate and the routed layout, and every SRAM
 input kept +0.206 ns or more (``runs/sram_hold.rst``).
 
+The repair can also be misled on the data side. It prices each wire from
+placement, and where a launching register sits far from its bank the
+estimate can carry much more capacitance than the routed wire. In release
+1.2 the read address register of bank 0, bit 0
+(``g_bank[0].u_arbiter.rd_addr[0]``), was placed about 1.1 mm from the bank,
+some 400 um further than in release 1.1. Its output was estimated at 223 fF
+and routed at 119 fF, so the repair saw ``B_ADDR[0]`` at +0.373 ns, above
+its 0.32 ns target, and added no delay cell. The pin signed off at
++0.089 ns at the fast corner, where release 1.1 had +0.425 ns with a
+0.25 ns delay cell on the same path. Sign-off scales wire capacitance by
+0.88 at the fast corner, which the estimate does not, and that accounts for
+0.02 ns of the loss. The bank clock taps are not the cause: their sharper
+edge lowered the requirement at that pin from 0.40 to 0.32 ns. Note that
+release 1.1's worst figure (+0.159 ns) was at ``A_ADDR[4]`` of bank 1, so
+the two releases' worst pins differ. Setup at these pins has 5.58 ns or more
+to spare at the slow corner, so a next base raises the SRAM margin to
+0.30 ns, the smallest round value that brings this pin to 0.1 ns. At the
+tree stage 159 SRAM inputs lie between +0.32 and +0.40 ns, which would cost
+up to about 2,400 um2 of delay cells, or 0.3 points of the top's
+utilization. The figures are from a timing run on ``release_1_2``'s
+sign-off netlist and parasitics and on the flow's own stage databases. No
+layout was run with the new margin, and the base of release 1.3 stays as
+release 1.2 made it.
+
 Budgets
 -------
 
@@ -668,8 +692,11 @@ has its own chains of at most 600 flops, and no chain ends on a
 synchronizer's first stage. Clock gates use the kit's scan-enabled gate, and
 SRAMs, clock gates and synchronizers are instantiated through wrappers.
 
-Late change
------------
+Late changes
+------------
+
+Invalid mark in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After closure, systems asked each partition to mark a pair invalid when its
 peak lies at either end of the lag range or when c is not negative. The mark
@@ -727,3 +754,116 @@ At l = 0 the partition takes ym as 0, and c = yp - 2 y0 is 0 only when the
 row is all zeros, where the end flag is set as well. The sign term therefore
 never marks a word that the end flag leaves clear. It is kept because it is
 the rule that was asked for, and the bench covers c = 0 with a look of zeros.
+
+Throttle flag at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second change sets header bit 14, 0 until then, when the top held the
+look input since the previous header was loaded. It tells the FFT engine's
+controller which frames came late because the estimator throttled the look
+stream. ``doc/interface.rst`` defines the window at the ports. The change
+lands on release 1.2's routed top around the ECO partitions, by metal alone,
+and the partitions do not change.
+
+In the RTL, ``mda_top`` forms ``look_held = lk_valid & ~lk_ready`` and
+``shift_fit`` holds it in a new register, ``throttled``::
+
+  throttled <= look_held | (throttled & ~header_take)
+  header_take = take && state == Header
+
+Bit 14 of the header word is ``throttled``, so the flag of a header counts
+the held cycles up to the edge before its load edge, and a held cycle at
+the load edge itself starts the next window. The core reset clears the
+register. The RTL, model, bench and case changes stand as
+``eco/throttle_flag.patch``, which applies on top of the invalid-mark patch
+(``eco/README.rst``).
+
+Synthesis of the patched top changes two registers and nothing else: the new
+``u_shift_fit.throttled`` and the header bit's output register
+``u_shift_fit.res_data[14]``. The flag's next state is an OR-AND-invert of
+the inverted flag, ``header_take`` and a NAND of ``lk_valid`` with the
+inverted ``lk_ready`` (``sg13g2_nand2b_1``). The output register's input is
+a second OR-AND-invert of the inverted flag, the inverted ``header_take``
+and the AND-OR-invert that already formed the coefficient bit and the hold
+term. ``header_take``, its inverse and that AND-OR-invert are nets of the
+released layout, which the change reads as they are.
+
+No cluster holds a ``nand2b``, so the ECO stage maps each gate that the
+clusters lack onto their cells, here a ``sg13g2_mux2_1`` that selects
+``lk_ready`` when ``lk_valid`` is high and a tie-high input otherwise. The
+cone then needs a flop, an inverter, two OR-AND-inverts and the mux. Each
+element takes a free spare from one of the three clusters nearest the place
+that its nets pull it to, and existing nets pull three times as hard as new
+ones, so that the released paths gain short branches and the new nets take
+the distance:
+
+.. list-table:: Spares of the throttle flag (planned on release 1.2's top)
+   :header-rows: 1
+
+   * - Element
+     - Spare
+     - Cluster centre (um)
+   * - flag register
+     - ``spare_18_flop``
+     - (1196.1, 816.3), 207 um north of ``res_data[14]``
+   * - inverted flag
+     - ``spare_18_inv_a``
+     - (1196.1, 816.3)
+   * - flag's next state
+     - ``spare_18_o21ai``
+     - (1196.1, 816.3)
+   * - header bit's next state
+     - ``spare_04_o21ai``
+     - (1269.7, 711.1)
+   * - held-input mux
+     - ``spare_11_mux2``
+     - (1254.8, 1412.7), beside the ingest
+   * - repeater of the held net
+     - ``spare_23_inv_a``, ``spare_23_inv_b``
+     - (1246.4, 1164.4)
+
+The held net runs about 650 um down the logic strip from the ingest to the
+fit, driven by a spare gate from one end. Every new net longer than 400 um
+therefore gets two inverters of one cluster near its middle. The mux's
+tie-high input comes from its own cluster, where ``spare_11_inv_a`` moves
+from the tie-high net to a tie-low net with room. The inverter that fed the
+old output term (``_17183_``) drives nothing after the change and stays in
+place with its input on a tie net.
+
+The longest path into the flag starts at ``lk_valid``, whose input delay is
+3.4 ns: the port buffer, 130 um to the mux beside the ingest, 275 um to the
+repeater, 378 um to the OR-AND-invert and the flop. At the slow corner the
+estimate is under 2.5 ns after the port, against about 4.8 ns left of the
+8.503 ns period, and the wires run on Metal2 to Metal4 across the strip.
+The flag reaches the output register through the inverter and the second
+OR-AND-invert, about 200 um, and ``res_data[14]`` then leaves as before. No
+path of the change is short at the fast corner: the flag loads from itself
+through two gates, and the scan input takes a neighbour's output.
+
+The flag register keeps the spare flop's clock pin, a ``clk`` tree leaf
+since the flow placed it. Its reset moves from the tie-high net to the
+nearest buffered core reset net with room under the fanout limit of 8 and
+no wiring on a held layer. Its data input takes the OR-AND-invert, and its
+output drives the inverter and, in shift, the next flop. It joins the scan
+chain of ``clk`` nearest to it, ahead of the nearest chain flop whose scan
+input comes from another flop: its ``SCD`` takes that flop's shift data, the
+flop's ``SCD`` takes its ``Q``, and its ``SCE`` takes the nearest
+``scan_en`` net with room. The chain grows from 452 to 453 flops, under the
+501 of the partitions' chains, so the tester's shift length does not change,
+and shift at 25 MHz has the same single-gate paths as the rest of the chain.
+The ECO stage writes the chain record anew (``chains.txt``), which the scan
+tracer then holds to the netlist.
+
+Metal5, TopMetal1, TopMetal2 and their vias (Via4, TopVia1, TopVia2) are
+held, and the change is routed on Metal2 to Metal4 with Via1 to Via3 and
+pin access on Metal1. A net whose wiring already uses a held layer can't be
+routed again on the lower layers without changing that layer, so the stage
+chooses reused nets without such wiring and stops if it would have to route
+one. The nets whose pins change are the seven new nets (two of them the
+repeater's), the eight released nets that gain or lose a pin (``lk_valid``
+and ``lk_ready`` behind their port cells, ``header_take``, its inverse, the
+AND-OR-invert, the reset net, the ``scan_en`` net and the shift data of the
+flop ahead), and the tie nets that the taken spares leave or that the moved
+and freed inputs join, seven at most. With the old output term's net
+removed that is 22, and three more are allowed for neighbours that the
+router moves aside on the lower layers, 25 in all.
