@@ -388,6 +388,10 @@ def unheld(flop):
 
 spare_pattern = targets.get("spares", {}).get("pattern")
 on_chains = [flop for _, _, order in chains for flop in order]
+# A spare flop joins a chain only once a change takes it into use
+for flop in on_chains:
+    if spare_pattern and fnmatch.fnmatchcase(flop, spare_pattern) and tie_level(net_of.get((flop, "D"))) is not None:
+        faults.append(f"the spare {flop} is on a chain while its data input is still tied")
 held = set()
 unchained = []
 for flop in sorted(scan_flops - set(on_chains)):

@@ -507,6 +507,10 @@ def trace_chains(design, inputs_cleared, spare_pattern):
             if state is None:
                 unknown.append(f"chain {number}: the reset of {name} is unknown in shift with rst_n low")
             cleared.append(1 if state == 0 else 0)
+            # A spare flop joins a chain only once a change takes it into use
+            if spare_pattern and fnmatch.fnmatchcase(name.split("/")[-1], spare_pattern) \
+                    and tie_value(design, connections.get("D")) is not None:
+                problems.append(f"chain {number}: holds the spare {name}, whose data input is still tied")
         if len(clocks) != 1:
             problems.append(f"chain {number}: flops on several clocks ({', '.join(sorted(clocks))})")
         if len(flops) > MAX_LENGTH:
