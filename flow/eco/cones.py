@@ -7,6 +7,8 @@ import random
 import re
 import sys
 
+import techmap
+
 MASK = (1 << 64) - 1
 
 
@@ -19,37 +21,30 @@ def read_liberty(paths):
             name = found.group(1)
             if name in cells:
                 continue
-            start = found.end()
-            depth = 1
-            index = start
-            while depth:
-                char = text[index]
-                if char == "{":
-                    depth += 1
-                elif char == "}":
-                    depth -= 1
-                index += 1
-            body = text[start:index]
-            cell = {"inputs": [], "outputs": {}, "state": False}
+            body = text[found.end():block_end(text, found.end())]
+            # The scan model repeats the pins, and is left out
+            test = re.search(r"\n\s*test_cell\s*\(\s*\)\s*\{", body)
+            if test:
+                end = block_end(body, test.end())
+                body = body[:test.start()] + body[end:]
+            cell = {"inputs": [], "outputs": {}, "state": False, "clocks": [], "ff": None}
             if re.search(r"\b(ff|latch|statetable)\s*\(", body) or "clock_gating_integrated_cell" in body:
                 cell["state"] = True
             for pin in re.finditer(r'\n\s*pin\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', body):
-                depth = 1
-                index = pin.end()
-                while depth:
-                    char = body[index]
-                    if char == "{":
-                        depth += 1
-                    elif char == "}":
-                        depth -= 1
-                    index += 1
-                pin_body = body[pin.end():index]
+                pin_body = body[pin.end():block_end(body, pin.end())]
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
                 function = re.search(r'\n\s*function\s*:\s*"([^"]*)"', pin_body)
                 if direction and direction.group(1) == "output":
                     cell["outputs"][pin.group(1)] = function.group(1) if function else None
-                elif direction and direction.group(1) in ("input", "inout"):
+                elif direction and direction.group(1) in ("input", "inout") and pin.group(1) not in cell["inputs"]:
                     cell["inputs"].append(pin.group(1))
+                    if re.search(r"\n\s*clock\s*:\s*\"?true", pin_body):
+                        cell["clocks"].append(pin.group(1))
+            flop = re.search(r"\n\s*ff\s*\([^)]*\)\s*\{", body)
+            if flop:
+                group = body[flop.end():block_end(body, flop.end())]
+                cell["ff"] = {attribute.group(1): attribute.group(2) for attribute in
+                              re.finditer(r"\n\s*(\w+)\s*:\s*\"([^\"]*)\"", group)}
             # Macros have bus pins, and count as state
             if re.search(r"\n\s*bus\s*\(", body):
                 cell["state"] = True
@@ -59,9 +54,21 @@ def read_liberty(paths):
     return cells
 
 
+def block_end(text, start):
+    depth = 1
+    index = start
+    while depth:
+        char = text[index]
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        index += 1
+    return index
+
+
 def python_function(function):
-    expression = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
-    return compile(expression.strip(), function, "eval")
+    return compile(techmap.python_expression(function), function, "eval")
 
 
 # Flat gate-level netlist
@@ -111,12 +118,19 @@ class Design:
         self.library = library
         self.driver = {}
         self.aliases = aliases
+        self.new_registers = set()
         for name, (master, pins) in self.instances.items():
             if master not in library:
                 raise SystemExit(f"FAIL {path}: cell {master} of {name} is in no Liberty file")
             for pin, net in pins.items():
                 if pin in library[master]["outputs"]:
                     self.driver[net] = (name, pin)
+
+    def rename(self, old, new):
+        self.instances[new] = self.instances.pop(old)
+        for net, (name, pin) in self.driver.items():
+            if name == old:
+                self.driver[net] = (new, pin)
 
     def resolve(self, net):
         seen = 0
@@ -137,6 +151,8 @@ class Design:
             return ("const", "1")
         if net in self.driver:
             name, pin = self.driver[net]
+            if name in self.new_registers:
+                return ("register", name, pin)
             if self.is_state(name):
                 return ("state", name, pin)
             return None
@@ -190,7 +206,7 @@ def evaluate(design, net, leaves, memo, functions):
         function = design.library[master]["outputs"][pin]
         if function not in functions:
             functions[function] = python_function(function)
-        memo[current] = eval(functions[function], {}, values) & MASK
+        memo[current] = eval(functions[function], {"full": MASK}, values) & MASK
         stack.pop()
     return memo[net]
 
@@ -258,14 +274,15 @@ def loads(design):
     return count
 
 
-def cone(design, nets, reuse):
+def cone(design, nets, reuse, open_nets=()):
     """Gates behind the nets, up to state cells, ports, constants and nets
-    that the layout already has."""
+    that the layout already has. Of the nets themselves, only those in
+    open_nets may be taken from the layout."""
     gates = []
     leaves = set()
     seen = set()
-    ends = {design.resolve(net) for net in nets}
-    stack = list(ends)
+    ends = {design.resolve(net) for net in nets} - {design.resolve(net) for net in open_nets}
+    stack = sorted({design.resolve(net) for net in nets} | {design.resolve(net) for net in open_nets})
     while stack:
         net = stack.pop()
         if net in seen:
@@ -276,7 +293,7 @@ def cone(design, nets, reuse):
             leaves.add((net, key))
             continue
         if net not in ends and net in reuse:
-            leaves.add((net, ("net", reuse[net])))
+            leaves.add((net, ("net",) + tuple(reuse[net])))
             continue
         name, _ = design.driver[net]
         if name in gates:
@@ -290,14 +307,15 @@ def cone(design, nets, reuse):
 
 
 def reusable(new, layout, max_fanout, rounds, seed):
-    """Nets of the new netlist whose function a layout net already has."""
+    """Nets of the new netlist whose function layout nets already have, with
+    those nets."""
     new_nets = [net for net in new.driver if not new.is_state(new.driver[net][0])]
     layout_nets = [net for net in layout.driver if not layout.is_state(layout.driver[net][0])]
     table = {}
     new_values = signatures(new, new_nets, table, rounds, seed)
     layout_values = signatures(layout, layout_nets, table, rounds, seed)
     fanout = loads(layout)
-    best = {}
+    candidates = {}
     for net in layout_nets:
         value = layout_values[net]
         # Constants are left to the new gates
@@ -305,9 +323,75 @@ def reusable(new, layout, max_fanout, rounds, seed):
             continue
         if fanout.get(net, 0) >= max_fanout:
             continue
-        if value not in best or fanout.get(net, 0) < fanout.get(best[value], 0):
-            best[value] = net
-    return {net: best[new_values[net]] for net in new_nets if new_values[net] in best}
+        candidates.setdefault(value, []).append(net)
+    # Fewest loads first, and the netlist's order among equals
+    for nets in candidates.values():
+        nets.sort(key=lambda net: fanout.get(net, 0))
+    return {net: candidates[new_values[net]] for net in new_nets if new_values[net] in candidates}
+
+
+def map_cone(library, names, records, registers, ends, leaves, taken, rounds, seed):
+    """Gates and registers of the cone rebuilt from the listed cells, and
+    the net that each net of the cone became. None after a failure, which
+    has been printed."""
+    mapper = techmap.Mapper(library, names)
+
+    # First cone end behind which each gate lies, for the messages
+    driver = {}
+    for record in records:
+        _, master, pins = record
+        for pin in library[master]["outputs"]:
+            if pin in pins:
+                driver[pins[pin]] = record
+    owner = {}
+    for label, net in ends:
+        stack = [net]
+        while stack:
+            record = driver.get(stack.pop())
+            if record is None or record[0] in owner:
+                continue
+            name, master, pins = record
+            owner[name] = label
+            stack.extend(pins[pin] for pin in library[master]["inputs"] if pin in pins)
+
+    mapped = []
+    wires = {}
+    for name, master, pins in records:
+        try:
+            gates, gate_wires = mapper.map_gate(name, master, pins, taken)
+        except techmap.MapError as error:
+            print(f"FAIL {error}: gate {name} in the cone of {owner.get(name, 'no cone end')}")
+            return None
+        mapped += gates
+        wires.update(gate_wires)
+
+    def through(net):
+        while net in wires:
+            net = wires[net]
+        return net
+    mapped = [(name, master, {pin: through(net) for pin, net in pins.items()}) for name, master, pins in mapped]
+    flops = []
+    for name, master, pins in registers:
+        cell = mapper.flop(master)
+        if cell is None:
+            print(f"FAIL no cell of {' '.join(mapper.names)} stands in for {master}: new register {name}")
+            return None
+        flops.append((name, cell, {pin: through(net) for pin, net in pins.items()}))
+
+    try:
+        vectors, exhaustive = techmap.prove(library, records, mapped, leaves, ends, wires, rounds, seed)
+    except techmap.MapError as error:
+        print(f"FAIL {error}")
+        return None
+    print(f"mapped: {len(records)} gates became {len(mapped)} of {', '.join(mapper.names)}")
+    kind = "all" if exhaustive else "random"
+    print(f"mapped cone equal at {len(ends)} cone ends over {kind} {vectors} vectors of its {len(leaves)} leaves")
+    demand = {}
+    for _, master, _ in mapped + flops:
+        demand[master] = demand.get(master, 0) + 1
+    order = [name for name in mapper.names if name in demand] + sorted(name for name in demand if name not in mapper.names)
+    print("demand: " + ", ".join(f"{name} {demand[name]}" for name in order))
+    return mapped, flops, through
 
 
 def main():
@@ -316,7 +400,7 @@ def main():
     parser.add_argument("--frozen", required=True, help="netlist that the frozen layout was built from")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--expect", nargs="*", default=None,
-                        help="registers that must be the only ones to change")
+                        help="registers that must be the only ones to change, new registers included")
     parser.add_argument("--out", help="cone file for the layout script")
     parser.add_argument("--layout", help="netlist of the frozen layout, whose nets the cones may reuse")
     parser.add_argument("--max-fanout", type=int, default=8)
@@ -324,6 +408,14 @@ def main():
                         help="output port that the layout rewires (scan), left out of the comparison")
     parser.add_argument("--spare", action="append", default=[],
                         help="register of the layout's spare cells, held apart while its outputs stay open")
+    parser.add_argument("--new-register", action="append", default=[], metavar="PATTERN",
+                        help="register that only the new netlist holds, whose inputs other than the clock "
+                        "become cone ends")
+    parser.add_argument("--map-onto", nargs="+", metavar="CELL",
+                        help="cells that the cone's gates are rebuilt from, with constants (a new register "
+                        "takes the listed flop)")
+    parser.add_argument("--renamed", action="append", default=[], metavar="LAYOUTNAME=NEWNAME",
+                        help="register of --new that stands for the register of --frozen named NEWNAME")
     parser.add_argument("--rounds", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -331,6 +423,13 @@ def main():
     library = read_liberty(args.lib)
     frozen = Design(args.frozen, library)
     new = Design(args.new, library)
+    for pair in args.renamed:
+        layout_name, _, new_name = pair.partition("=")
+        if layout_name not in new.instances or not new_name or new_name in new.instances:
+            print(f"FAIL --renamed {pair}: {args.new} must hold {layout_name} and no {new_name or 'second name'}")
+            return 1
+        new.rename(layout_name, new_name)
+        print(f"paired: {layout_name} as {new_name}")
     differ, only, common = compare(frozen, new, args.rounds, args.seed)
     differ = [point for point in differ if not (point[0] == "port" and any(
         fnmatch.fnmatchcase(point[1], pattern) for pattern in args.inserted_port))]
@@ -349,10 +448,19 @@ def main():
     only = [name for name in only if name not in spares]
     if spares:
         print(f"spare flops held apart, their outputs open: {len(spares)}")
+
+    def new_register(name):
+        return (name in new.instances and name not in frozen.instances and new.is_state(name)
+                and library[new.instances[name][0]]["clocks"]
+                and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.new_register))
+    new_registers = [name for name in only if new_register(name)]
+    only = [name for name in only if name not in new_registers]
     for name in only:
         print("in one netlist only:", name)
     for point in differ:
         print("changed:", " ".join(point[1:]))
+    for name in new_registers:
+        print("new register:", name, new.instances[name][0])
     status = 0
     changed_registers = sorted({point[1] for point in differ if point[0] == "pin"})
     if [point for point in differ if point[0] != "pin"]:
@@ -363,10 +471,11 @@ def main():
         status = 1
     if args.expect is not None:
         expected = sorted(args.expect)
-        if changed_registers != expected:
-            print(f"FAIL changed registers {changed_registers}, expected {expected}")
+        found = sorted(changed_registers + new_registers)
+        if found != expected:
+            print(f"FAIL changed and new registers {found}, expected {expected}")
             status = 1
-    if not differ and args.out:
+    if not differ and not new_registers and args.out:
         print("FAIL nothing changed, so there is no ECO to make")
         status = 1
     if status or not args.out:
@@ -374,22 +483,60 @@ def main():
             print("PASS")
         return status
 
-    # Cone file: one line a gate, a leaf or a changed pin
+    # Cone ends: the changed pins, and the new registers' inputs
+    new.new_registers = set(new_registers)
     ends = [(point[1], point[2], new.instances[point[1]][1][point[2]]) for point in differ]
+    register_ends = []
+    for name in new_registers:
+        master, pins = new.instances[name]
+        for pin in library[master]["inputs"]:
+            if pin in pins and pin not in library[master]["clocks"]:
+                register_ends.append((name, pin, pins[pin]))
     reuse = {}
     if args.layout:
         reuse = reusable(new, Design(args.layout, library), args.max_fanout, args.rounds, args.seed)
-    gates, leaves = cone(new, [net for _, _, net in ends], reuse)
+    gates, leaves = cone(new, [net for _, _, net in ends], reuse, [net for _, _, net in register_ends])
+    records = [(name, new.instances[name][0], {pin: new.resolve(net) for pin, net in new.instances[name][1].items()})
+               for name in gates]
+    registers = [(name, new.instances[name][0], {pin: new.resolve(net) for pin, net in new.instances[name][1].items()})
+                 for name in new_registers]
+
+    # Gates rebuilt from the cells that the spare clusters hold
+    through = new.resolve
+    if args.map_onto:
+        taken = set(new.instances) | set(new.ports) | set(new.aliases)
+        for _, pins in new.instances.values():
+            taken.update(new.resolve(net) for net in pins.values())
+        cone_ends = [(f"{name} {pin}", new.resolve(net)) for name, pin, net in ends + register_ends]
+        leaf_nets = [net for net, key in leaves if key[0] != "const"]
+        result = map_cone(library, args.map_onto, records, registers, cone_ends, leaf_nets, taken,
+                          args.rounds, args.seed)
+        if result is None:
+            return 1
+        records, registers, mapped_net = result
+        through = lambda net: mapped_net(new.resolve(net))
+        used = {net for _, _, pins in records + registers for net in pins.values()}
+        used.update(through(net) for _, _, net in ends)
+        for net, value in (("1'b0", "0"), ("1'b1", "1")):
+            if net in used and not any(leaf == net for leaf, _ in leaves):
+                leaves.append((net, ("const", value)))
+        leaves.sort()
+
+    # Cone file: one line a changed pin, a new register, a leaf or a gate
     with open(args.out, "w") as out:
         for name, pin, net in ends:
-            out.write(f"endpoint {name} {pin} {new.resolve(net)}\n")
+            out.write(f"endpoint {name} {pin} {through(net)}\n")
+        for name, master, pins in registers:
+            connections = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
+            out.write(f"register {name} {master} {connections}\n")
         for net, key in leaves:
             out.write(f"leaf {net} {' '.join(key)}\n")
-        for name in gates:
-            master, pins = new.instances[name]
-            connections = " ".join(f"{pin}={new.resolve(net)}" for pin, net in sorted(pins.items()))
+        for name, master, pins in records:
+            connections = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
             out.write(f"gate {name} {master} {connections}\n")
-    print(f"cone: {len(ends)} endpoints, {len(gates)} gates, {len(leaves)} leaves, written to {args.out}")
+    registers_text = f"{len(registers)} new registers, " if registers else ""
+    print(f"cone: {len(ends)} endpoints, {registers_text}{len(records)} gates, {len(leaves)} leaves, "
+          f"written to {args.out}")
     print("PASS")
     return 0
 
