@@ -319,3 +319,125 @@ What was not run or not judged
   the paths inside the partitions.
 * The ECO stage takes spares of the same cell only, and takes no spare flop
   (``doc/design_review.rst``, S3 and S4).
+
+Base for later changes
+----------------------
+
+A later change at either level starts from these files of this run. The
+file digest is the SHA-256 of the whole file, and the content digests cover
+the parsed DEF and the GDS records without their timestamps, so a rebuild
+that differs only in those still matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - File
+     - Content
+     - Count
+     - SHA-256
+   * - ``mda_corr``
+     - ``final.def``
+     - file
+     - 16,424,350 bytes
+     - ``9b43a49186c7f28ea4e4dced9e12c4974a844419afb56d96b1120402d3671d35``
+   * - ``mda_corr``
+     - ``final.def``
+     - cells
+     - 38,261 cells
+     - ``1334b3b06f49e18e49856265522b20ae3a8386e9c9ddc7f7a51ecd7da49d5f21``
+   * - ``mda_corr``
+     - ``final.def``
+     - wiring
+     - 15,367 nets, 2 special
+     - ``28d1b38440a2c568f35f94973e2e842a2354dfac8f00aa255282e47f11c8c52a``
+   * - ``mda_corr``
+     - ``final.def``
+     - pins
+     - 150 pins
+     - ``910364a7734d1d557290dab47cc650e4c1069d71ea69d49a9beed1fba4b83c40``
+   * - ``mda_corr``
+     - ``final.def``
+     - floorplan
+     - 139 rows
+     - ``4300d221a62556d787fe0d22e4f57c262b0d47ce75deac08e99e50e0f1ac3e5d``
+   * - ``mda_corr``
+     - ``final.gds``
+     - file
+     - 17,483,822 bytes, written 2026-12-22 00:08:45
+     - ``ce825711778e37ea1766ed6bcbfeb8b04c22e8ddf571e109a7d37fc83a147eab``
+   * - ``mda_corr``
+     - ``final.gds``
+     - geometry
+     - 295,080 elements in 214 structures
+     - ``d51669dd4d5cbff57bf900dff8c6213d3163e0ea95ef40c7ac7c25e61ff9304e``
+   * - ``mda_corr_eco``
+     - ``final.def``
+     - file
+     - 16,428,288 bytes
+     - ``e6528b672665e42897030366c152c1a6409ec644e36b2cfb99ab6cc4c745ac09``
+   * - ``mda_corr_eco``
+     - ``final.def``
+     - cells
+     - 38,261 cells
+     - ``1334b3b06f49e18e49856265522b20ae3a8386e9c9ddc7f7a51ecd7da49d5f21``
+   * - ``mda_corr_eco``
+     - ``final.def``
+     - wiring
+     - 15,369 nets, 2 special
+     - ``b33c00fc776f8018efd3cec90dc631b4fc2dc8b6d22fb94dd93e79f94d2d5b2b``
+   * - ``mda_corr_eco``
+     - ``final.def``
+     - pins
+     - 150 pins
+     - ``910364a7734d1d557290dab47cc650e4c1069d71ea69d49a9beed1fba4b83c40``
+   * - ``mda_corr_eco``
+     - ``final.def``
+     - floorplan
+     - 139 rows
+     - ``4300d221a62556d787fe0d22e4f57c262b0d47ce75deac08e99e50e0f1ac3e5d``
+   * - ``mda_corr_eco``
+     - ``final.gds``
+     - file
+     - 17,488,942 bytes, written 2026-12-22 00:44:31
+     - ``d5d79553d84c9febd0b2237e2fc2cf1b83323a135d0ed0032afe99e0b1b1dbef``
+   * - ``mda_corr_eco``
+     - ``final.gds``
+     - geometry
+     - 295,159 elements in 214 structures
+     - ``ca9bfd4eae58ad2eb41dd695aabb9e955ea696b21f2b2ac4ff4658afa3223df1``
+   * - ``mda_top``
+     - ``final.def``
+     - file
+     - 28,589,459 bytes
+     - ``5cbe132ae4dd98f2daf622e7721b19d8954c26c0d6eb34d285040c4d1f4b4c6b``
+   * - ``mda_top``
+     - ``final.def``
+     - cells
+     - 57,804 cells
+     - ``afa4258e529b04c13a6580f2a9751d076476c2225bc7ce4eabdd17988e780b43``
+   * - ``mda_top``
+     - ``final.def``
+     - wiring
+     - 23,404 nets, 2 special
+     - ``d2918f12cceab3e69ff765c95b97f79a3473103e18224288600662f8c5b3c3de``
+   * - ``mda_top``
+     - ``final.def``
+     - pins
+     - 217 pins
+     - ``dcc783aaf23504512687ed76f00fdd6a3617ae09fcaaddc942d8dcfaf881e64b``
+   * - ``mda_top``
+     - ``final.def``
+     - floorplan
+     - 583 rows
+     - ``2d685f68cd2833810e0a9d46cc7bab7dd2e9cf243db7d7c5704dc3baa92e5242``
+   * - ``mda_top``
+     - ``final.gds``
+     - file
+     - 46,954,300 bytes, written 2026-12-22 00:23:35
+     - ``2bbb550d29a56c449fb0777ad6a06b54bdfc17bbcca1fcb36cd311a10ac32716``
+   * - ``mda_top``
+     - ``final.gds``
+     - geometry
+     - 781,227 elements in 361 structures
+     - ``9a43d4b98ff9c2856048dcaf970c3d274486b5d5df6ec64cbf626606d36a9c55``
