@@ -43,43 +43,48 @@ def routed_nets(path):
     return nets
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--start", required=True)
-parser.add_argument("--final", required=True)
-parser.add_argument("--report", required=True)
-parser.add_argument("--held", nargs="*", default=[], help="layers that must not change")
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--final", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--held", nargs="*", default=[], help="layers that must not change")
+    args = parser.parse_args()
 
-start = routed_nets(args.start)
-final = routed_nets(args.final)
-changed = sorted(name for name in set(start) | set(final) if start.get(name) != final.get(name))
-removed = [name for name in changed if name not in final]
-added = [name for name in changed if name not in start]
-lines = [f"{SECTION}: {len(changed)} ({len(added)} new, {len(removed)} removed)"]
-lines += [f"  {name}" for name in changed]
+    start = routed_nets(args.start)
+    final = routed_nets(args.final)
+    changed = sorted(name for name in set(start) | set(final) if start.get(name) != final.get(name))
+    removed = [name for name in changed if name not in final]
+    added = [name for name in changed if name not in start]
+    lines = [f"{SECTION}: {len(changed)} ({len(added)} new, {len(removed)} removed)"]
+    lines += [f"  {name}" for name in changed]
 
-# Layers on which some net's wiring changed
-by_layer = {}
-for name in changed:
-    before = layers_of(start.get(name, ""))
-    after = layers_of(final.get(name, ""))
-    for layer in set(before) | set(after):
-        if before.get(layer, set()) != after.get(layer, set()):
-            by_layer.setdefault(layer, []).append(name)
-lines.append("layers whose wiring changed: " + (", ".join(
-    f"{layer} ({len(by_layer[layer])} nets)" for layer in sorted(by_layer)) or "none"))
-held_changed = sorted(layer for layer in by_layer if layer in args.held)
-if args.held:
-    lines.append("held layers: " + " ".join(args.held) + ", " + (
-        "changed: " + ", ".join(f"{layer} on {' '.join(by_layer[layer])}" for layer in held_changed)
-        if held_changed else "unchanged"))
+    # Layers on which some net's wiring changed
+    by_layer = {}
+    for name in changed:
+        before = layers_of(start.get(name, ""))
+        after = layers_of(final.get(name, ""))
+        for layer in set(before) | set(after):
+            if before.get(layer, set()) != after.get(layer, set()):
+                by_layer.setdefault(layer, []).append(name)
+    lines.append("layers whose wiring changed: " + (", ".join(
+        f"{layer} ({len(by_layer[layer])} nets)" for layer in sorted(by_layer)) or "none"))
+    held_changed = sorted(layer for layer in by_layer if layer in args.held)
+    if args.held:
+        lines.append("held layers: " + " ".join(args.held) + ", " + (
+            "changed: " + ", ".join(f"{layer} on {' '.join(by_layer[layer])}" for layer in held_changed)
+            if held_changed else "unchanged"))
 
-# The section is written anew on every run
-with open(args.report) as report:
-    kept = report.read().split(f"\n{SECTION}")[0].rstrip("\n")
-with open(args.report, "w") as report:
-    report.write(kept + "\n" + "\n".join(lines) + "\n")
-print("\n".join(lines))
-if held_changed:
-    print("FAIL the ECO changed held layers")
-sys.exit(0 if changed and not held_changed else 1)
+    # The section is written anew on every run
+    with open(args.report) as report:
+        kept = report.read().split(f"\n{SECTION}")[0].rstrip("\n")
+    with open(args.report, "w") as report:
+        report.write(kept + "\n" + "\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if held_changed:
+        print("FAIL the ECO changed held layers")
+    return 0 if changed and not held_changed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
