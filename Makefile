@@ -60,7 +60,7 @@ FORCE:
 .DEFAULT_GOAL := test
 CI_OUT = build/ci
 
-test: check-tools test-cases test-function test-eco bench-unit ci-corr
+test: check-tools test-cases test-function test-eco test-eco2 test-techmap bench-unit ci-corr
 	$(MAKE) --no-print-directory synth-mda_top B=$(CI_OUT)/mda_top CORR_VIEWS=none
 	signoff run signoff/mda_top.toml --early $(CI_OUT)/mda_top/synth.v -j $(THREADS) --out $(CI_OUT)/mda_top.early
 	@echo "CI passed"
@@ -71,6 +71,10 @@ test-cases:
 	cp tests/cases/*.txt $(CI_OUT)/cases/
 	python3 tests/cases/gen_cases.py
 	for file in $(CI_OUT)/cases/*.txt; do cmp $$file tests/cases/$$(basename $$file); done
+
+# The ECO's mapping onto spare cells, with corrupted mappings that its proof must catch
+test-techmap:
+	python3 flow/eco/test_techmap.py --lib $(STDCELL_SLOW_LIB)
 
 # Bench, coverage and mutants at both levels; the partition is tested where it stands
 test-function:
@@ -210,6 +214,7 @@ include tools/equiv.mk
 # Back end of a hardened level: clock tree, routing, GDS and views
 include tools/backend.mk
 include tools/eco.mk
+include tools/eco_top.mk
 .PHONY: cts grt route gds views views-placed picture-routed signoff-level
 cts-%:
 	+$(call level_make,$*) cts
@@ -382,6 +387,11 @@ check-spares-eco:
 	python3 scripts/spare_reach.py --def build/mda_corr_eco/final.def --targets flow/mda_corr/targets.toml \
 	  | tee build/mda_corr_eco/spares.txt
 
+# The top's spares after its change, with those that it took into use
+check-spares-eco2:
+	python3 scripts/spare_reach.py --def build/mda_top_eco2/final.def --targets flow/mda_top/targets.toml \
+	  | tee build/mda_top_eco2/spares.txt
+
 # Final floorplan check of a routed level
 check-final-%:
 	python3 scripts/check_floorplan.py --level $* --def build/$*/final.def --config flow/$*/config.mk --stage final
@@ -392,7 +402,9 @@ SIGNOFF_STEPS = signoff-mda_corr views-mda_corr gds-mda_top check-power-sources 
   flat-timing clock-report scan-shift-mda_corr scan-shift-mda_top xprop-mda_corr xprop-mda_top \
   check-final-mda_corr check-final-mda_top check-spares-mda_corr check-spares-mda_top signoff-eco check-spares-eco \
   flat-timing-eco \
-  scan-shift-eco-mda_corr scan-shift-eco-mda_top xprop-eco-mda_corr xprop-eco-mda_top handoff
+  scan-shift-eco-mda_corr scan-shift-eco-mda_top xprop-eco-mda_corr xprop-eco-mda_top \
+  signoff-eco2 check-final-eco2 check-spares-eco2 flat-timing-eco2 scan-shift-eco2 scan-free-spare-eco2 xprop-eco2 \
+  handoff
 .PHONY: signoff
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

@@ -1,7 +1,8 @@
-# Hand-off of both levels, frozen and after the ECO (make handoff)
+# Hand-off of both levels, frozen, after the partition's ECO, and after the
+# top's change around the ECO partitions (make handoff)
 
 HANDOFF_DIR = build/handoff
-HANDOFF_VARIANTS = frozen eco
+HANDOFF_VARIANTS = frozen eco eco2
 # The partition goes first, because the top's timing views read its Liberty
 HANDOFF_LEVELS = mda_corr mda_top
 HANDOFF_CORNERS = slow typ fast
@@ -10,7 +11,10 @@ HANDOFF_MODES = func shift
 # Each variant's routed level and its sign-off configuration. Either can be
 # set for one variant and level, as in HANDOFF_BUILD_eco_mda_top=DIR.
 HANDOFF_VARIANT ?= frozen
-HANDOFF_SUFFIX = $(if $(filter eco,$(HANDOFF_VARIANT)),_eco)
+HANDOFF_SUFFIX = $(if $(filter eco eco2,$(HANDOFF_VARIANT)),_$(HANDOFF_VARIANT))
+# The top's change sits on the partition's ECO, which it does not touch
+HANDOFF_BUILD_eco2_mda_corr = build/mda_corr_eco
+HANDOFF_CONFIG_eco2_mda_corr = signoff/mda_corr_eco.toml
 HANDOFF_BUILD = $(or $(HANDOFF_BUILD_$(HANDOFF_VARIANT)_$(LEVEL)),build/$(LEVEL)$(HANDOFF_SUFFIX))
 HANDOFF_CONFIG = $(or $(HANDOFF_CONFIG_$(HANDOFF_VARIANT)_$(LEVEL)),signoff/$(LEVEL)$(HANDOFF_SUFFIX).toml)
 HANDOFF_OUT = $(HANDOFF_DIR)/$(HANDOFF_VARIANT)/$(LEVEL)

@@ -1,5 +1,11 @@
-Invalid-mark ECO
-================
+Late changes
+============
+
+Two changes stand here as patches, each applied by make to a copy of the
+sources so that the frozen design still rebuilds from the tracked files.
+
+Invalid mark
+------------
 
 The partition marks a peak word invalid by setting its bit 31 when the peak
 lies at either end of the lag range or when the curvature c around it is not
@@ -34,7 +40,7 @@ one pair is marked in every block. The generator asserts each word's mark,
 and that a fit which ignored the marks would give other result words.
 
 Applying it
------------
+~~~~~~~~~~~
 
 ``make eco-tree`` copies the tracked files of ``rtl/``, ``tb/``, ``model/``
 and ``tests/``, and ``doc/spec.rst``, into a new folder beside
@@ -58,3 +64,52 @@ the committed files, one file at a time::
   cp -r build/eco/tree build/eco/edit
   diff -u --label a/rtl/corr/peak_finder.sv --label b/rtl/corr/peak_finder.sv \
     rtl/corr/peak_finder.sv build/eco/edit/rtl/corr/peak_finder.sv
+
+Throttle flag
+-------------
+
+Header bit 14 becomes the throttle flag, 1 when the top held the look input
+since the previous header was loaded (``doc/interface.rst``, section
+Throttle flag). ``throttle_flag.patch`` applies on top of
+``invalid_mark.patch``, so the product after both changes is one tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/top/mda_top.sv``
+     - ``look_held = lk_valid & ~lk_ready`` into the fit
+   * - ``rtl/top/shift_fit.sv``
+     - the ``throttled`` register, set by a held cycle and restarted by
+       each header load, in header bit 14
+   * - ``model/mda_model.py``
+     - ``header_word`` takes the flag
+   * - ``tb/mda_tb.sv``
+     - a port monitor that predicts the flag of every header from the
+       window's definition, the flag given by a case file, and commands for
+       offers that wait for ``lk_ready``, a header held on ``res``, an
+       edge test that loads a header at a planned edge, and a core reset
+       with the offer withdrawn
+   * - ``tb/shift_fit_tb.sv``
+     - ``look_held`` driven, with its own monitor and timed frames whose
+       held pulses fall one edge before, at and after the load edge and
+       while the header waits
+   * - ``tests/cases/gen_cases.py``
+     - the ``throttle`` run, the flag of every header whose flag follows
+       from the case, and a ``U`` line for the others
+
+The ``throttle`` run holds the look input one edge before, at and one edge
+after a header's load edge and while the header waits on ``res``, around
+register-port resets, through core resets with the offer kept and
+withdrawn, and in frames where the look input is never held. The generator
+asserts the flag of each header and that seven wrong rules (the load edge
+counted for its own header, held cycles counted one edge late, cycles in
+reset counted, no restart at a header load or at a core reset, a restart at
+a register-port reset) would give other header words. Every existing run
+offers its first patch before the first settings set is armed, so the first
+header after each core reset is flagged there too.
+
+``make eco2-tree`` builds ``build/eco2/tree`` from both patches, as
+``eco-tree`` does for the first, and ``make test-eco2`` runs the function
+checks of ``signoff/mda_top_eco2.toml`` and the fit's unit bench on it.

@@ -1,4 +1,6 @@
-# Invalid-mark ECO: a patched copy of the sources, and its function checks
+# Late changes: patched copies of the sources, and their function checks.
+# build/eco/tree holds the invalid-mark change, build/eco2/tree that change
+# and the throttle flag on top of it.
 
 ECO_DIR = build/eco
 ECO_TREE = $(ECO_DIR)/tree
@@ -35,3 +37,39 @@ test-eco: eco-tree
 	  --out $(CI_OUT)/mda_corr_eco.function
 	signoff run signoff/mda_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/mda_top_eco.function
+
+# Second change: the throttle flag at the top, on top of the invalid mark
+ECO2_DIR = build/eco2
+ECO2_TREE = $(ECO2_DIR)/tree
+ECO2_PATCHES = eco/invalid_mark.patch eco/throttle_flag.patch
+
+.PHONY: eco2-tree test-eco2
+eco2-tree: $(ECO2_TREE)/stamp
+
+$(ECO2_DIR)/tree.hash: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(ECO_SOURCES) $(ECO2_PATCHES); cat $(ECO2_PATCHES) $(ECO_SOURCES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+
+$(ECO2_TREE)/stamp: $(ECO2_DIR)/tree.hash
+	rm -rf $(ECO2_TREE).new $@
+	mkdir -p $(ECO2_TREE).new
+	cp --parents $(ECO_SOURCES) $(ECO2_TREE).new/
+	rm -f $(ECO2_DIR)/patch.log
+	for patch in $(ECO2_PATCHES); do \
+	  (cd $(ECO2_TREE).new && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(PROJECT_ROOT)/$$patch) \
+	    | tee -a $(PROJECT_ROOT)/$(ECO2_DIR)/patch.log; \
+	done
+	! grep -E 'offset|fuzz|FAILED|reject|Skipping' $(ECO2_DIR)/patch.log
+	python3 $(ECO2_TREE).new/tests/cases/gen_cases.py
+	rm -rf $(ECO2_TREE)
+	mv $(ECO2_TREE).new $(ECO2_TREE)
+	cp $< $@
+
+# Bench, coverage and mutants of the top after both changes, and the fit's
+# unit bench in the patched tree
+test-eco2: eco2-tree
+	signoff run signoff/mda_top_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_OUT)/mda_top_eco2.function
+	$(MAKE) --no-print-directory -C $(ECO2_TREE) -f $(PROJECT_ROOT)/tools/sim.mk bench-unit \
+	  SIM_DIR=$(PROJECT_ROOT)/$(CI_OUT)/eco2_sim

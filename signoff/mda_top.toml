@@ -10,10 +10,11 @@ synth = "build/mda_top/synth.v"
 def = "build/mda_top/final.def"
 gds = "build/mda_top/final.gds"
 
-# The kit's extra rules run on one core and take over an hour on this die.
-# They are left out, as at a release of a design over 10,000 cells.
+# The kit's extra rules take about half an hour on this die, in parts side
+# by side. They are judged on every run; a release run over 10,000 cells
+# leaves them out by the command's own rule.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"

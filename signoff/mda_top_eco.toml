@@ -21,10 +21,11 @@ start = "build/mda_top_eco/frozen_start.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 reason = "the partition's ECO changes nothing of the top: its netlist, tree, placement, pins and outline are those of the frozen top, whose fill cells are the only cells added after this start"
 
-# The kit's extra rules run on one core and take over an hour on this die.
-# They are left out, as at a release of a design over 10,000 cells.
+# The kit's extra rules take about half an hour on this die, in parts side
+# by side. They are judged on every run; a release run over 10,000 cells
+# leaves them out by the command's own rule.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"
