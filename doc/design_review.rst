@@ -360,7 +360,8 @@ wired from them by metal alone (``doc/spec.rst``, sections Spare cells and
 Late change). A review that had only the requirements, those sections, the
 flow scripts and the layouts of the first trial worked the cases below. S1
 to S10 are its findings, and S11 and S12 came from a review of release 1.1.
-Findings marked open are listed in the README.
+S3, S4 and S6 stayed open in release 1.2 and were closed by the ECO stage of
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -402,23 +403,34 @@ Findings marked open are listed in the README.
        second flag, the inverted polarity) came out as ``nor2b``,
        ``nand2b`` or ``and2``, which no cluster holds, though the cluster can
        build each of them.
-     - serious, open
-     - To be mapped onto the cluster's own cells (synthesis of the cone
-       against a library of those cells, or a remap in ``cones.py``), with
-       cones allowed to draw on the two or three nearest clusters. The
-       invalid-mark cone maps onto ``spare_00`` as it is.
-     - not covered; the invalid-mark ECO in ``runs/release_1_2.rst``
+     - serious, closed in release 1.3
+     - ``cones.py --map-onto`` maps each gate that no cluster holds onto
+       the clusters' cells, by exhaustive search over circuits of up to
+       four cells, and proves the mapped cone equal at every cone end. The
+       stage for the top's change (``eco_metal.tcl``) takes each element
+       from the three clusters nearest its place and stops, naming the cell
+       and the cone, when none holds it. The throttle flag's ``nand2b``
+       became a mux from ``spare_11``, and its two OR-AND-inverts came from
+       ``spare_18`` and ``spare_04``.
+     - ``test_techmap.py`` in ``make test`` (each mapped gate corrupted in
+       turn); the unmapped cone's bad case and the ECO stage of
+       ``mda_top_eco2`` in ``runs/release_1_3.rst``
    * - S4
      - Taking a spare flop into use was neither described in full nor
        supported. Its reset pin must leave the tie-high net, many reset nets
        are at the fanout limit (186 of 330 in the partition), the scan
        tracer would compare the chain with the frozen stitch record, and the
        ECO stage handles gates only.
-     - serious, open
-     - The specification gives the reset step and says the stage does not
-       take flops. The stage is to be extended with a flop step that wires
-       D, reset, Q and the chain and writes a new chain record.
-     - not covered
+     - serious, closed in release 1.3
+     - The stage's flop step wires the spare flop's data, reset (the
+       nearest reset net of equal function with room and no held-layer
+       wiring), output, scan data and scan enable, inserts it ahead of the
+       nearest chain flop of its clock, checks the chain's new length and
+       writes the chain record. The floorplan check and the scan tracer
+       accept a spare flop on a chain once its data input has left the tie
+       net, and refuse a free one stitched into a chain.
+     - ``check-final-eco2`` and ``scan-free-spare-eco2`` (their bad cases)
+       and the scan shift of ``mda_top_eco2`` in ``runs/release_1_3.rst``
    * - S5
      - Every tie net carries eight inputs, the kit's fanout limit. A gate
        freed by a change could find no tie-low net with room, unless the
@@ -432,12 +444,16 @@ Findings marked open are listed in the README.
      - The ECO's frozen base is whatever the build folder holds. In a trial
        the partition was rebuilt between two ECO runs, and the second took
        a different leaf of ``pk_load``.
-     - minor, open
-     - ``make signoff`` builds the base and the ECO in one run, and the
-       release record gives the SHA-256 of the frozen DEF and GDS that the
-       ECO was made on. A check of the ECO's start against a released base
-       is left to a later change.
-     - ``runs/release_1_2.rst``
+     - minor, closed in release 1.3
+     - ``runs/release_1_2.rst`` records the SHA-256 and content digests of
+       the DEF and GDS of ``mda_corr``, ``mda_corr_eco`` and ``mda_top``.
+       ``flow/eco/check_base.py`` holds the rebuilt levels to that record
+       before the top's change starts, and the stage stops on any
+       difference in cells, places, pins or wiring. GDS files that differ
+       only in their timestamps pass with a note.
+     - the base check of ``mda_top_eco2`` in ``runs/release_1_3.rst``; the
+       check fails on a DEF with one cell moved by one database unit and on
+       one with one routed segment changed
    * - S7
      - The specification said every net that the ECO does not reroute is
        held as it is. In a trial one neighbour's Metal2 wire took a jog.
@@ -483,3 +499,111 @@ Findings marked open are listed in the README.
      - Its header and the specification say that it measures release 1.0's
        routed top and fails on another.
      - ``doc/spec.rst``, section Floorplan budget
+
+Review of the throttle flag at the top
+--------------------------------------
+
+For release 1.3 the throttle flag lands on release 1.2's top by metal alone
+(``doc/interface.rst``, section Throttle flag, and ``doc/spec.rst``, section
+Throttle flag at the top). A review with no part in the change had the
+requirements, those sections, the RTL change and a trial of the ECO stage on
+the released top. It worked the cases below, with its own extraction of the
+trial layout (which reproduced release 1.2's sign-off slack exactly on the
+released top) and an exhaustive check of the new cones' gates.
+
+- **Window against the RTL.** A held cycle at a header's load edge counts
+  for the next header. ``Header`` is left only on ``take``, so
+  ``header_take`` fires once a frame, and held cycles while the header is
+  offered under back-pressure count for it. The flag's reset is the core
+  reset after both synchronizer stages, so the third edge after ``rst_n``
+  rises is the first one counted, and the register-port reset has no path
+  to it. The RTL does what the interface says.
+- **The cone's timing (trial, estimated by the review's own extraction).**
+  Setup from ``lk_valid`` to the flag register is +2.793 ns at the slow
+  corner, 1.505 ns after the port, and hold is +0.410 ns at the fast corner.
+  The flag to ``res_data[14]`` has +6.539 ns of setup and +0.367 ns of hold,
+  and the new scan input +0.177 ns of hold. The released port paths through
+  the nets that gain a load moved by under 0.08 ns.
+- **Reset and scan join.** The reset net is a buffer of the core reset behind
+  the ``scan_mode`` bypass, with recovery +6.135 ns and removal +1.563 ns
+  at the slow corner. The ``scan_en`` net has the right polarity and eight
+  loads, at the limit. Chain 1 holds 453 flops and does not end on a
+  synchronizer.
+- **Tie and reset nets.** None is over eight loads.
+- **Routing.** No rerouted segment enters the two gcell edges over capacity
+  of release 1.2's global route or its tightest region. Detailed routing
+  had two Metal2 shorts in its first pass and none after the second, and
+  moved one neighbour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The patch carried the RTL alone. With the frozen bench and cases, the
+       workload run on the changed RTL failed at the first header
+       (``got a5005000, expected a5001000``), so ``make test`` would fail and
+       no test of the flag would land.
+     - serious
+     - ``eco/throttle_flag.patch`` carries the model, both benches and the
+       case generator, and ``designs/mda_top_eco2.json`` runs the new cases.
+     - ``make test-eco2`` in ``make test``; bench and mutants of
+       ``mda_top_eco2`` in ``runs/release_1_3.rst``
+   * - T2
+     - The sign-off configuration named no spare flop under
+       ``frozen.except`` and allowed 99 rerouted nets. The frozen logic
+       check then failed on the flop ahead of the new register on chain 1,
+       ``high_product[10]``, whose scan input changed.
+     - moderate
+     - ``except`` names ``res_data[14]``, ``spare_18_flop`` and
+       ``high_product[10]`` with the reason, and the goal is the derived
+       bound.
+     - ``[frozen]`` and the goals of ``mda_top_eco2``
+   * - T3
+     - The derived bound of 25 left out the removed net of the old output
+       term, which the count includes, so the trial's 24 would have left
+       room for one moved neighbour, not three.
+     - minor
+     - The bound is 23 nets of the change and three neighbours, 26.
+     - the goal ``nets_rerouted`` of ``mda_top_eco2``
+   * - T4
+     - The mux's tie-high input could take any tie net with room on the die.
+       In one trial it took ``spare_18_hi_1``, 687 um away, most of it on
+       Metal4.
+     - minor
+     - A constant takes a tie net of the nearest cluster within 40 um, and
+       where that cluster's nets of the level are full a held spare's input
+       moves to a net of the other level with room
+       (``spare_11_inv_a``). The stage fails if a tie net that it touches
+       spans over 200 um.
+     - the ECO stage of ``mda_top_eco2``; its report lists the moved input
+   * - T5
+     - The freed inverter ``_17183_`` was left free for repair, and its name
+       does not mark it as a spare.
+     - minor
+     - Freed gates become dont_touch, and the ECO report lists them.
+     - the ECO report in ``runs/release_1_3.rst``
+   * - T6
+     - The header bit's OR-AND-invert came from ``spare_04``, 184 um from
+       ``res_data[14]``, where ``spare_16`` at 106 um held one too. The
+       reused AND-OR-invert's net grew from 3 to 170 um, and ``res_ready``
+       to ``res_data[14]`` lost 0.69 ns of its 1.9 ns setup slack. The path
+       from the flag to the output register is 389 um, where the plan said
+       200.
+     - minor, accepted
+     - The plan's figure is corrected. The slack left is large, and the
+       placement pull was not changed for it.
+     - the top's slack in ``runs/release_1_3.rst``
+   * - T7
+     - Documents were stale: the specification still said that the ECO
+       stage takes no spare flop, S3 and S4 were open, and
+       ``runs/mda_top_routed_congestion.png`` was drawn before floorplan E.
+     - minor
+     - Text and rows brought to the change, and the congestion map drawn
+       again from the released top's global route.
+     - ``doc/spec.rst``, this file, ``runs/mda_top_routed_congestion.png``

@@ -637,8 +637,10 @@ it: its ``SCD`` takes the output of the chain's flop before it, the next
 flop's ``SCD`` takes its ``Q``, its ``SCE`` moves to the chain's
 ``scan_en`` net, and its ``RESET_B`` leaves the tie-high net for a nearby
 reset net with room under the fanout limit. All of this is metal, the chain
-grows by one, and full scan holds. The ECO stage does not do this yet
-(``doc/design_review.rst``, S4).
+grows by one, and full scan holds. The ECO stage for a later change
+(``flow/eco/eco_metal.tcl``) does this and writes the chain record anew,
+and the floorplan check and the scan tracer accept a spare flop on a chain
+only once its data input has left the tie net.
 
 A gate that a metal-only change frees stays in place with its inputs moved
 to a nearby tie net and its output open, and becomes a spare. The spares
@@ -836,7 +838,7 @@ repeater, 378 um to the OR-AND-invert and the flop. At the slow corner the
 estimate is under 2.5 ns after the port, against about 4.8 ns left of the
 8.503 ns period, and the wires run on Metal2 to Metal4 across the strip.
 The flag reaches the output register through the inverter and the second
-OR-AND-invert, about 200 um, and ``res_data[14]`` then leaves as before. No
+OR-AND-invert, 389 um, and ``res_data[14]`` then leaves as before. No
 path of the change is short at the fast corner: the flag loads from itself
 through two gates, and the scan input takes a neighbour's output.
 
@@ -864,6 +866,6 @@ repeater's), the eight released nets that gain or lose a pin (``lk_valid``
 and ``lk_ready`` behind their port cells, ``header_take``, its inverse, the
 AND-OR-invert, the reset net, the ``scan_en`` net and the shift data of the
 flop ahead), and the tie nets that the taken spares leave or that the moved
-and freed inputs join, seven at most. With the old output term's net
-removed that is 22, and three more are allowed for neighbours that the
-router moves aside on the lower layers, 25 in all.
+and freed inputs join, seven at most. The old output term's net is removed,
+which counts as well, so 23 nets change, and three more are allowed for
+neighbours that the router moves aside on the lower layers, 26 in all.
