@@ -18,9 +18,11 @@ sign-off outputs and clock report.
 Hand-off files
 --------------
 
-``make handoff`` gathers both levels, the frozen design and the ECO, into
-``build/handoff/VARIANT/LEVEL/`` (``frozen`` or ``eco``, ``mda_corr`` or
-``mda_top``). It copies or writes every item afresh on each run and fails
+``make handoff`` gathers both levels of the frozen design, of the
+partition's ECO and of the top's change around it into
+``build/handoff/VARIANT/LEVEL/`` (``frozen``, ``eco`` or ``eco2``,
+``mda_corr`` or ``mda_top``). The ``eco2`` variant's partition is the ECO
+partition. It copies or writes every item afresh on each run and fails
 for each one whose source is missing, so a folder is complete only when the
 target passes. ``runs/handoff.rst`` records its runs.
 
@@ -421,11 +423,36 @@ invalid-mark ECO:
    views, merge the top's GDS and sign off both levels, whose ``[frozen]``
    tables keep the base layers and the held layers.
 
-A cone gate must exist in the cluster as the same cell. The stage handles
-changes to the logic in front of existing registers. It does not take a
-spare flop into use: a change that adds a register would need the stage
-extended to wire the cluster's flop and to join it to the nearest chain of
-its clock domain, as the specification describes. ``make check-spares-eco``
-lists the spares in use after the change. The stage is written for the
-partition; a change to the top would need it pointed at the top's
-database.
+The partition's stage takes each cone gate as the same cell from one
+cluster, and handles changes in front of existing registers only.
+
+The top takes a metal-only change by ``flow/eco/eco_metal.tcl``, which
+release 1.3's throttle flag used (``tools/eco_top.mk``,
+``spec.rst``, section Throttle flag at the top):
+
+1. Write the change as a patch that applies after the earlier ones, list it
+   in ``ECO2_PATCHES`` (``eco/eco.mk``) and check it with
+   ``make test-eco2``.
+2. ``make route-eco2`` first holds the rebuilt frozen partition, ECO
+   partition and top to the digests in ``runs/release_1_2.rst`` and stops
+   on any difference. It synthesizes the patched top, maps the cones of the
+   changed and new registers onto the clusters' cells, and takes each
+   element from the three clusters nearest its place. A new register takes
+   a spare flop, whose reset moves to the nearest core reset net with room
+   and which joins the nearest scan chain of its clock ahead of a chain
+   flop; the new chain record is ``build/mda_top_eco2/chains.txt``. Long
+   new nets get two spare inverters near their middle. Only touched nets
+   are routed again, on Metal2 to Metal4. The stage fails if a cell is
+   added, moved, resized or removed, if a net that it would route has
+   wiring on a held layer, or if a held layer changed.
+3. ``make signoff-eco2`` signs off ``mda_top_eco2``, and
+   ``check-final-eco2``, ``scan-shift-eco2``, ``scan-free-spare-eco2``,
+   ``xprop-eco2`` and ``flat-timing-eco2`` run the project's own checks on
+   it.
+
+After release 1.3 the flag register is ``spare_18_flop`` on chain 1, which
+holds 453 flops. Header bit 14 is the only change at the ports
+(``interface.rst``, section Throttle flag), and the top's pins, pin order
+and outline are those of release 1.2, so the hand-off's ``eco2`` variant
+differs from ``eco`` in the top's GDS, netlist, DEF, parasitics and timing
+models.
