@@ -392,6 +392,13 @@ check-spares-eco2:
 	python3 scripts/spare_reach.py --def build/mda_top_eco2/final.def --targets flow/mda_top/targets.toml \
 	  | tee build/mda_top_eco2/spares.txt
 
+# Picture of the throttle flag's spares and rerouted nets in the logic strip
+eco-map-eco2:
+	python3 scripts/eco_map.py --def build/mda_top_eco2/final.def --report build/mda_top_eco2/eco_report.txt \
+	  --lef build/mda_corr_eco/views/mda_corr.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  --window 1050 500 1500 1700 --width 500 --out runs/mda_top_eco2_change.png
+
 # Final floorplan check of a routed level
 check-final-%:
 	python3 scripts/check_floorplan.py --level $* --def build/$*/final.def --config flow/$*/config.mk --stage final
