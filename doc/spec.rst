@@ -869,3 +869,12 @@ flop ahead), and the tie nets that the taken spares leave or that the moved
 and freed inputs join, seven at most. The old output term's net is removed,
 which counts as well, so 23 nets change, and three more are allowed for
 neighbours that the router moves aside on the lower layers, 26 in all.
+
+In ``release_1_3`` the stage took the spares of the table above, tied off
+``_17183_`` and moved ``spare_11_inv_a``'s input, and added, removed, moved
+and resized no cell. ``spare_18_flop`` took ``net6921`` as its reset and
+joined chain 1 between ``u_shift_fit.u_multiplier.high_product[11]`` and
+``high_product[10]``. 24 nets differ from release 1.2's top, the 23 of the
+change and one neighbour, on Metal2 to Metal4 and Via1 to Via3 only, and
+the held layers are unchanged (``runs/eco_top_layout.rst``). The top's
+setup slack at the slow corner stayed at +1.186 ns.

@@ -1,6 +1,138 @@
 Hand-off of both levels
 =======================
 
+Release 1.3
+-----------
+
+The last step of ``release_1_3`` (``runs/release_1_3.rst``, commit 3819658)
+gathered every item of both levels in three variants: ``frozen``, ``eco``
+(the partition's invalid-mark ECO) and ``eco2`` (the throttle flag at the
+top, around the ECO partitions), 313 MB each. Every item was built and the
+views of all six pass their check. Those of the new variant::
+
+    PASS views of build/handoff/eco2/mda_corr/mda_corr.lef
+    PASS views of build/handoff/eco2/mda_top/mda_top.lef
+
+The top's ``pin_order.csv`` in ``eco2`` is the one of ``eco``, line for
+line. The figures, written by ``scripts/handoff_figures.py`` from the
+delivered reports of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mda_corr`` frozen
+     - ``mda_corr`` eco
+     - ``mda_corr`` eco2
+     - ``mda_top`` frozen
+     - ``mda_top`` eco
+     - ``mda_top`` eco2
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - setup func slow (ns)
+     - +1.361
+     - +1.361
+     - +1.361
+     - +1.186
+     - +1.186
+     - +1.186
+   * - setup func typ (ns)
+     - +2.436
+     - +2.436
+     - +2.436
+     - +2.524
+     - +2.524
+     - +2.340
+   * - setup func fast (ns)
+     - +2.901
+     - +2.901
+     - +2.901
+     - +3.073
+     - +3.073
+     - +2.974
+   * - hold func slow (ns)
+     - +0.319
+     - +0.319
+     - +0.319
+     - +0.319
+     - +0.319
+     - +0.319
+   * - hold func typ (ns)
+     - +0.160
+     - +0.160
+     - +0.160
+     - +0.168
+     - +0.168
+     - +0.168
+   * - hold func fast (ns)
+     - +0.072
+     - +0.072
+     - +0.072
+     - +0.089
+     - +0.089
+     - +0.089
+   * - setup shift slow (ns)
+     - +23.004
+     - +23.004
+     - +23.004
+     - +6.869
+     - +6.869
+     - +6.869
+   * - setup shift typ (ns)
+     - +24.152
+     - +24.152
+     - +24.152
+     - +7.536
+     - +7.536
+     - +7.536
+   * - setup shift fast (ns)
+     - +24.818
+     - +24.817
+     - +24.817
+     - +7.897
+     - +7.897
+     - +7.897
+   * - hold shift slow (ns)
+     - +0.319
+     - +0.319
+     - +0.319
+     - +0.319
+     - +0.319
+     - +0.319
+   * - hold shift typ (ns)
+     - +0.160
+     - +0.160
+     - +0.160
+     - +0.164
+     - +0.164
+     - +0.161
+   * - hold shift fast (ns)
+     - +0.072
+     - +0.072
+     - +0.072
+     - +0.073
+     - +0.073
+     - +0.071
+   * - IR drop VDD
+     - 0.051%
+     - 0.051%
+     - 0.051%
+     - 0.161%
+     - 0.161%
+     - 0.161%
+   * - IR drop VSS
+     - 0.043%
+     - 0.043%
+     - 0.043%
+     - 0.118%
+     - 0.118%
+     - 0.118%
+
 Release 1.2
 -----------
 

@@ -101,3 +101,18 @@ release_1_2_release_top,2026-12-22,e2d4573,mda_top,sign-off --release,1.186,0.00
 release_1_2_release_corr_eco,2026-12-22,e2d4573,mda_corr_eco,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 31 checks on the release_1_2 build (runs/release_1_2.rst)
 release_1_2_release_top_eco,2026-12-22,e2d4573,mda_top_eco,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 32 checks on the release_1_2 build (runs/release_1_2.rst)
 release_1_2_sram_hold,2026-12-22,e2d4573,mda_top,bank-input hold (routed),,,0.089,,,,,"worst on B_ADDR at the fast corner, every bank input positive (runs/release_1_2.rst)"
+release_1_2_extra_rules,2026-12-22,b8694c0,mda_top,drc with the extra rules (--only drc),,,,,0,,,"release_1_2's top GDS, 1737 s on 4 threads, no marker (runs/release_1_3.rst)"
+eco2_trial,2026-12-22,uncommitted,mda_top_eco2,metal-only ECO stage (scratch),,,,,,,,"first trials of the stage on release 1.2's top; a reset net with Metal5 wiring and a tie-high 687 um away led to the held-net and cluster-tie rules (doc/design_review.rst T4)"
+eco2_dev,2026-12-22,3819658,mda_top_eco2,sign-off (whole),1.186,0.000,0.071,,0,409017,53.4,"development build: 31 passed, record failed as no --record run had written its row"
+release_1_3_corr,2026-12-22,3819658,mda_corr,sign-off (whole),1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 29 checks (runs/release_1_3.rst)
+release_1_3_top,2026-12-22,3819658,mda_top,sign-off (whole),1.186,0.000,0.073,2,0,409017,53.4,"SIGNOFF PASS with 30 checks, extra DRC rules included (runs/release_1_3.rst)"
+release_1_3_eco_corr,2026-12-22,3819658,mda_corr_eco,metal-only ECO and sign-off,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 30 checks (runs/release_1_3.rst)
+release_1_3_eco_top,2026-12-22,3819658,mda_top_eco,sign-off (whole),1.186,0.000,0.073,,0,409017,53.4,"SIGNOFF PASS with 31 checks, extra DRC rules included (runs/release_1_3.rst)"
+release_1_3_eco2_top,2026-12-22,3819658,mda_top_eco2,metal-only ECO and sign-off,1.186,0.000,0.071,,0,409017,53.4,"SIGNOFF PASS with 31 checks, extra DRC rules included; 7 spares taken, 0 cells added, 24 nets rerouted on Metal2 to Metal4, held layers unchanged (runs/eco_top_layout.rst)"
+release_1_3_flat,2026-12-22,3819658,mda_top + 4 x mda_corr,flat timing (routed),1.185,0.000,0.074,,,,,both modes at slow and fast pass (runs/release_1_3.rst)
+release_1_3_eco_flat,2026-12-22,3819658,mda_top + 4 x mda_corr_eco,flat timing (routed),1.185,0.000,0.074,,,,,both modes at slow and fast pass (runs/release_1_3.rst)
+release_1_3_eco2_flat,2026-12-22,3819658,mda_top_eco2 + 4 x mda_corr_eco,flat timing (routed),1.162,0.000,0.054,,,,,both modes at slow and fast pass (runs/release_1_3.rst)
+release_1_3_release_corr,2026-12-22,3819658,mda_corr,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 30 checks on the release_1_3 build (runs/release_1_3.rst)
+release_1_3_release_top,2026-12-22,3819658,mda_top,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 31 checks on the release_1_3 build (runs/release_1_3.rst)
+release_1_3_release_corr_eco,2026-12-22,3819658,mda_corr_eco,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 31 checks on the release_1_3 build (runs/release_1_3.rst)
+release_1_3_release_top_eco,2026-12-22,3819658,mda_top_eco,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 32 checks on the release_1_3 build (runs/release_1_3.rst)

@@ -53,3 +53,17 @@ mda_top_eco,setup_slack_ns,1.1859
 mda_top_eco,synth_cells,16963
 mda_top_eco,timed_endpoints,24482
 mda_top_eco,wire_length_um,1.74896e+06
+mda_top_eco2,bench_patch_cycles,5121
+mda_top_eco2,cell_area_um2,409017
+mda_top_eco2,core_area_um2,3.69488e+06
+mda_top_eco2,die_area_um2,6.26889e+06
+mda_top_eco2,excepted_endpoints,534
+mda_top_eco2,exceptions,13
+mda_top_eco2,hold_slack_ns,0.071276
+mda_top_eco2,max_delays_ns,8.5
+mda_top_eco2,period_ns,8.503
+mda_top_eco2,power_mw,74.5185
+mda_top_eco2,setup_slack_ns,1.1859
+mda_top_eco2,synth_cells,17394
+mda_top_eco2,timed_endpoints,24489
+mda_top_eco2,wire_length_um,1.75076e+06
