@@ -55,7 +55,14 @@ rest of ``make signoff`` once its inputs were complete:
      - ``SIGNOFF PASS mda_corr_eco: 31 passed; not applicable: rebuilt,
        levels, faults``
      - 2, 1,729 s
-@RELEASEROWS@
+   * - ``mda_top_eco``
+     - ``SIGNOFF PASS mda_top_eco: 32 passed; not applicable: rebuilt,
+       faults``
+     - 4, 1,566 s
+   * - ``mda_top_eco2``
+     - ``SIGNOFF PASS mda_top_eco2: 32 passed; not applicable: rebuilt,
+       faults``
+     - 8, 979 s
 
 Under ``--release`` the record check ran against the figures that the run
 had just recorded. A release run over 10,000 cells leaves the kit's extra
@@ -332,4 +339,9 @@ What was not run or not judged
 * The throttle flag's timing at the port paths is that of the sign-off run
   and flat timing; the estimates of the review (``doc/design_review.rst``)
   came from its own extraction of a trial layout.
-* The kit's stricter antenna deck was not run on this release's GDS files.
+* The kit's stricter antenna deck, with the changes that ``signoff help
+  closing`` gives, was run by hand with KLayout on this run's GDS of the
+  top after the throttle flag (815 s): 0 items in its 31 categories. It was
+  not run on the other
+  GDS files of this release, which are release 1.2's in geometry, where it
+  found none (``runs/release_1_2.rst``).

@@ -116,3 +116,5 @@ release_1_3_release_corr,2026-12-22,3819658,mda_corr,sign-off --release,1.361,0.
 release_1_3_release_top,2026-12-22,3819658,mda_top,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 31 checks on the release_1_3 build (runs/release_1_3.rst)
 release_1_3_release_corr_eco,2026-12-22,3819658,mda_corr_eco,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,SIGNOFF PASS with 31 checks on the release_1_3 build (runs/release_1_3.rst)
 release_1_3_release_top_eco,2026-12-22,3819658,mda_top_eco,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 32 checks on the release_1_3 build (runs/release_1_3.rst)
+release_1_3_release_top_eco2,2026-12-22,3819658,mda_top_eco2,sign-off --release,1.186,0.000,0.071,,0,409017,53.4,SIGNOFF PASS with 32 checks on the release_1_3 build (runs/release_1_3.rst)
+release_1_3_antenna_eco2,2026-12-22,3819658,mda_top_eco2,stricter antenna deck (by hand),,,,,0,,,"the top's GDS after the throttle flag, 815 s, 0 items in 31 categories (runs/release_1_3.rst)"
