@@ -342,6 +342,5 @@ What was not run or not judged
 * The kit's stricter antenna deck, with the changes that ``signoff help
   closing`` gives, was run by hand with KLayout on this run's GDS of the
   top after the throttle flag (815 s): 0 items in its 31 categories. It was
-  not run on the other
-  GDS files of this release, which are release 1.2's in geometry, where it
-  found none (``runs/release_1_2.rst``).
+  not run on the other GDS files of this release, which are release 1.2's
+  in geometry, where it found none (``runs/release_1_2.rst``).
