@@ -24,8 +24,10 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# Outline at RTL freeze: 52% utilization of the area left by the surface
-# SRAM and its halo (588.0 x 1,020.6 um at 52.1%).
+# Die-area goal set at RTL freeze from 52% utilization of the area left by
+# the surface SRAM and its halo. The outline is 1,105.92 x 540.54 um
+# (597,794 um2) from release 1.1 on; up to release 1.0 it was
+# 588.0 x 1,020.6 um.
 [[goal]]
 figure = "die_area_um2"
 max = 601100
