@@ -153,6 +153,11 @@ SYNTH_SOURCES = $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/to
 $(B)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_SOURCES),Design|Libraries|Synthesis)
 
+# The 133 MHz grade is synthesized from the tree with both late changes
+ifneq ($(filter %_133,$(LEVEL)),)
+$(B)/synth.hash: | $(ECO2_TREE)/stamp
+endif
+
 $(B)/synth.v: $(B)/synth.hash
 	rm -rf $(B)/synth && mkdir -p $(B)/synth
 	printf '%s\n' $(RTL_FILES) > $(B)/synth/files.txt
@@ -213,6 +218,36 @@ include tools/equiv.mk
 
 # Back end of a hardened level: clock tree, routing, GDS and views
 include tools/backend.mk
+
+# Path ends of the routed level under a slack bound, one corner and mode a
+# session, sorted into the classes of the timing plan. RETIME_SDC_LEVEL
+# times a level by another level's constraints, such as a released layout
+# at the 133 MHz grade's period (make retime-mda_top RETIME_SDC_LEVEL=mda_top_133).
+RETIME_SDC_LEVEL ?= $(LEVEL)
+RETIME_DIR = build/retime/$(LEVEL).$(RETIME_SDC_LEVEL)
+RETIME_BOUND_max_func = 8
+RETIME_BOUND_max_shift = 12
+RETIME_BOUND_min_func = 0.3
+RETIME_BOUND_min_shift = 0.3
+.PHONY: retime
+retime-%:
+	+$(call level_make,$*) retime
+retime: $(B)/final.odb
+	rm -rf $(RETIME_DIR) && mkdir -p $(RETIME_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    check=$$([ $$corner = slow ] && echo max || echo min); \
+	    libs="$$([ $$corner = slow ] && echo $(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS) || echo $(STDCELL_FAST_LIB) $(ADDITIONAL_FAST_LIBS))"; \
+	    bound=$$(case $$check.$$mode in max.func) echo $(RETIME_BOUND_max_func);; max.shift) echo $(RETIME_BOUND_max_shift);; \
+	      *) echo $(RETIME_BOUND_min_func);; esac); \
+	    RETIME_DB=$< RETIME_SPEF=$(RESULTS)/6_final.spef RETIME_LIBS="$$libs" \
+	      RETIME_SDC=constraints/$(RETIME_SDC_LEVEL).$$mode.sdc RETIME_CHECK=$$check RETIME_SLACK=$$bound \
+	      RETIME_OUT=$(RETIME_DIR)/$(LEVEL).$$mode.$$corner.txt \
+	      $(run_layout_script) scripts/retime.tcl > $(RETIME_DIR)/$(LEVEL).$$mode.$$corner.log || exit 1; \
+	    grep -E "^retime:|^worst" $(RETIME_DIR)/$(LEVEL).$$mode.$$corner.log; \
+	  done; \
+	done
+	python3 scripts/timing_classes.py $(RETIME_DIR)/$(LEVEL).*.*.txt | tee $(RETIME_DIR)/classes.txt
 include tools/eco.mk
 include tools/eco_top.mk
 .PHONY: cts grt route gds views views-placed picture-routed signoff-level
@@ -362,6 +397,14 @@ power-sources: build/mda_top/final.def
 check-power-sources:
 	python3 scripts/power_sources.py --def build/mda_top/final.def | diff signoff/mda_top.power.toml - \
 	  || { echo "FAIL signoff/mda_top.power.toml is not that of build/mda_top/final.def (make power-sources)"; exit 1; }
+
+# The 133 MHz grade's top drops into the released top's slot: same outline,
+# pins, pin order and supply points. The check must also fail on moved pins.
+.PHONY: check-footprint-133
+check-footprint-133: views-mda_top views-mda_top_133
+	python3 scripts/check_footprint.py --ref-def build/mda_top/final.def --ref-lef build/mda_top/views/mda_top.lef \
+	  --def build/mda_top_133/final.def --lef build/mda_top_133/views/mda_top_133.lef | tee build/mda_top_133/footprint.txt
+	python3 scripts/test_check_footprint.py --def build/mda_top_133/final.def --lef build/mda_top_133/views/mda_top_133.lef
 
 # Spare clusters of a routed level. The check must also fail with its reach
 # set just below the farthest register that it measured.

@@ -111,7 +111,8 @@ proc ::clock_arrival_at {pin} {
 # slew) is well over a register's clock to output. Each port clock is taken
 # from the tree 0.5 ns before the registers that drive that port, so that
 # fewer hold cells are needed, and the read path gains the same 0.5 ns.
-set sram_lead 0.5
+# SRAM_CLOCK_LEAD sets a larger lead where the period is shorter.
+set sram_lead [expr {[env_var_exists_and_non_empty SRAM_CLOCK_LEAD] ? $::env(SRAM_CLOCK_LEAD) : 0.5}]
 set sram_lead_tolerance 0.1
 set max_clock_fanout 8
 set ::sram_tap_cell [expr {[info exists ::env(SRAM_CLOCK_TAP)] ? $::env(SRAM_CLOCK_TAP) : ""}]

@@ -1,0 +1,1 @@
+../mda_corr/pdn.tcl

@@ -1,0 +1,1 @@
+../mda_corr/sram_clock_off.tcl

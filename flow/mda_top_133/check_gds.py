@@ -1,0 +1,1 @@
+../mda_top/check_gds.py

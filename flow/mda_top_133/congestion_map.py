@@ -1,0 +1,1 @@
+../mda_top/congestion_map.py

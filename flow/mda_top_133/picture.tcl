@@ -1,0 +1,1 @@
+../mda_top/picture.tcl

@@ -1,0 +1,1 @@
+../mda_top/pre_global_route.tcl

@@ -1,0 +1,1 @@
+../mda_top/sram_clock_off.tcl
