@@ -20,10 +20,11 @@ scan_netlists_mda_corr = mda_corr.v
 scan_netlists_mda_top = mda_corr.v mda_top.v
 
 # The stitch's own chain report, partition chains offset by their place on the top's ports
-scan_stitch_mda_corr = $(call stitch_log,mda_corr):0
+SCAN_CORR_CHAINS ?= $(call stitch_log,mda_corr)
+scan_stitch_mda_corr = $(SCAN_CORR_CHAINS):0
 # A metal-only change at the top writes a chain record of its own (SCAN_TOP_CHAINS)
 SCAN_TOP_CHAINS ?= $(call stitch_log,mda_top)
-scan_stitch_mda_top = $(SCAN_TOP_CHAINS):0 $(call stitch_log,mda_corr):9,13,17,21
+scan_stitch_mda_top = $(SCAN_TOP_CHAINS):0 $(SCAN_CORR_CHAINS):9,13,17,21
 stitch_log = $(firstword $(shell grep -l '^scan chain' build/$(1)/flow/logs/ihp-sg13g2/$(1)/base/3_*.log 2>/dev/null))
 
 # Bad cases
