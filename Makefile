@@ -248,8 +248,23 @@ retime: $(B)/final.odb
 	  done; \
 	done
 	python3 scripts/timing_classes.py $(RETIME_DIR)/$(LEVEL).*.*.txt | tee $(RETIME_DIR)/classes.txt
+
+# Hold at every SRAM input of a routed level at the fast corner, on its
+# sign-off run's parasitics
+.PHONY: sram-hold
+sram-hold-%:
+	+$(call level_make,$*) sram-hold
+sram-hold: $(B)/final.odb
+	test -r build/signoff/$(LEVEL)/parasitics/fast_1p32V_m40C.spef
+	SRAM_HOLD_DB=$< SRAM_HOLD_SPEF=build/signoff/$(LEVEL)/parasitics/fast_1p32V_m40C.spef \
+	  SRAM_HOLD_LIBS="$(STDCELL_FAST_LIB) $(ADDITIONAL_FAST_LIBS)" SRAM_HOLD_SDC=$(FUNC_SDC) SRAM_HOLD_CORNER=fast \
+	  $(run_layout_script) scripts/sram_hold.tcl > $(B)/sram_hold.log
+	grep '^sram hold' $(B)/sram_hold.log | tee $(B)/sram_hold.txt
+	! grep -q '^FAIL' $(B)/sram_hold.log
+
 include tools/eco.mk
 include tools/eco_top.mk
+include tools/grade.mk
 .PHONY: cts grt route gds views views-placed picture-routed signoff-level
 cts-%:
 	+$(call level_make,$*) cts
@@ -454,6 +469,10 @@ SIGNOFF_STEPS = signoff-mda_corr views-mda_corr gds-mda_top check-power-sources 
   flat-timing-eco \
   scan-shift-eco-mda_corr scan-shift-eco-mda_top xprop-eco-mda_corr xprop-eco-mda_top \
   signoff-eco2 check-final-eco2 check-spares-eco2 flat-timing-eco2 scan-shift-eco2 scan-free-spare-eco2 xprop-eco2 \
+  signoff-mda_corr_133 views-mda_corr_133 signoff-mda_top_133 views-mda_top_133 check-footprint-133 \
+  flat-timing-133 clock-report-133 sram-hold-mda_corr_133 sram-hold-mda_top_133 \
+  scan-shift-133-mda_corr scan-shift-133-mda_top xprop-133-mda_corr xprop-133-mda_top \
+  check-final-mda_corr_133 check-final-mda_top_133 check-spares-mda_corr_133 check-spares-mda_top_133 \
   handoff
 .PHONY: signoff
 signoff:

@@ -1,8 +1,11 @@
-# Hand-off of both levels, frozen, after the partition's ECO, and after the
-# top's change around the ECO partitions (make handoff)
+# Hand-off of both levels, frozen, after the partition's ECO, after the top's
+# change around the ECO partitions, and of the 133 MHz grade (make handoff)
 
 HANDOFF_DIR = build/handoff
 HANDOFF_VARIANTS = frozen eco eco2
+# The 133 MHz grade is a variant of its own, with levels of its own names
+HANDOFF_GRADE = grade133
+HANDOFF_GRADE_LEVELS = mda_corr_133 mda_top_133
 # The partition goes first, because the top's timing views read its Liberty
 HANDOFF_LEVELS = mda_corr mda_top
 HANDOFF_CORNERS = slow typ fast
@@ -39,11 +42,13 @@ need_signoff = $(call need,$(HANDOFF_SIGNOFF)/report.json $(1))
 .PHONY: handoff handoff-level handoff-figures
 handoff:
 	@status=0; \
-	for variant in $(HANDOFF_VARIANTS); do \
-	  for level in $(HANDOFF_LEVELS); do \
+	for variant in $(HANDOFF_VARIANTS) $(HANDOFF_GRADE); do \
+	  levels="$(HANDOFF_LEVELS)"; \
+	  if [ $$variant = $(HANDOFF_GRADE) ]; then levels="$(HANDOFF_GRADE_LEVELS)"; fi; \
+	  for level in $$levels; do \
 	    rm -rf $(HANDOFF_DIR)/$$variant/$$level; \
 	    $(call level_make,$$level) -k HANDOFF_VARIANT=$$variant \
-	      CORR_VIEWS=$(abspath $(HANDOFF_DIR))/$$variant/mda_corr handoff-level \
+	      CORR_VIEWS=$(abspath $(HANDOFF_DIR))/$$variant/$${levels%% *} handoff-level \
 	      || { echo "make handoff: $$variant $$level incomplete"; status=1; }; \
 	  done; \
 	done; \
@@ -56,7 +61,7 @@ HANDOFF_ITEMS = $(addprefix $(HANDOFF_OUT)/,$(LEVEL).odb $(LEVEL).def $(LEVEL).g
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing/$(mode)/$(corner)/setup.rpt \
     timing/$(mode)/$(corner)/hold.rpt)) \
   ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv signoff.json pin_order.csv pin_order.txt \
-  views.txt $(if $(filter mda_corr,$(LEVEL)),port_budgets.csv))
+  views.txt $(if $(filter mda_corr%,$(LEVEL)),port_budgets.csv))
 handoff-level: $(HANDOFF_ITEMS)
 
 # Layout, netlist and parasitics, as built and as signed off
@@ -114,6 +119,8 @@ $(HANDOFF_OUT)/$(LEVEL)_%.lib: $(HANDOFF_OUT)/$(LEVEL).odb $(VIEW_SDC)
 VIEW_CHECK_mda_corr = --clock clk --untimed scan_mode
 VIEW_CHECK_mda_top = --clock clk --clock rp_clk --related 'rp_*=rp_clk' --related 'scan_in[8]=rp_clk' \
   --related 'scan_out[8]=rp_clk' --related 'scan_en=clk,rp_clk' --untimed scan_mode --no-hold rst_n --no-hold rp_rst_n
+VIEW_CHECK_mda_corr_133 = $(VIEW_CHECK_mda_corr)
+VIEW_CHECK_mda_top_133 = $(VIEW_CHECK_mda_top)
 $(HANDOFF_OUT)/views.txt: $(HANDOFF_OUT)/$(LEVEL).def $(HANDOFF_OUT)/$(LEVEL).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(LEVEL)_$(corner).lib)
 	python3 scripts/check_views.py --def $< --lef $(HANDOFF_OUT)/$(LEVEL).lef \
@@ -134,3 +141,5 @@ $(HANDOFF_OUT)/port_budgets.csv: $(HANDOFF_OUT)/$(LEVEL).def FORCE
 handoff-figures:
 	python3 scripts/handoff_figures.py --dir $(HANDOFF_DIR) --variants $(HANDOFF_VARIANTS) --levels $(HANDOFF_LEVELS) \
 	  --out $(HANDOFF_DIR)/figures.rst
+	python3 scripts/handoff_figures.py --dir $(HANDOFF_DIR) --variants $(HANDOFF_GRADE) --levels $(HANDOFF_GRADE_LEVELS) \
+	  --out $(HANDOFF_DIR)/figures_133.rst
