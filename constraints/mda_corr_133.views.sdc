@@ -20,31 +20,32 @@ set_case_analysis 0 [get_ports scan_mode]
 set_load 0.010 [all_outputs]
 
 # Port budgets
-# Every port counts from the mean clock arrival. The budgets were set at 40% of
-# the period and revised once from flat timing of both routed levels
-# (runs/flat_timing.rst): the latest arrival over the four copies at the slow
-# corner plus 0.25 ns, and the earliest at the fast corner less 0.1 ns.
+# Every port counts from the mean clock arrival. The budgets started from the
+# 117.6 MHz grade's and were revised once from flat timing of the grade's two
+# routed levels (runs/grade_133.rst): the latest arrival over the four copies
+# at the slow corner plus 0.25 ns, and the earliest at the fast corner less
+# 0.1 ns.
 # pk_ready enables the pk output register directly. rst_n is checked for
 # recovery and removal.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 foreach {ports late early} {
-  {pt_start pt_cfg*}             2.0 0.0
-  {rd_a_valid rd_a_data*}        2.4 0.0
-  {rd_b_valid rd_b_data*}        2.2 0.0
-  {pk_ready}                     3.5 0.1
-  {rst_n}                        3.9 0.6
-  {scan_mode scan_en scan_in*}   4.5 0.0
+  {pt_start pt_cfg*}             1.4 0.0
+  {rd_a_valid rd_a_data*}        2.7 0.0
+  {rd_b_valid rd_b_data*}        3.8 0.0
+  {pk_ready}                     1.9 0.05
+  {rst_n}                        4.3 0.85
+  {scan_mode scan_en scan_in*}   5.0 0.0
 } {
   set_input_delay {*}$outside -max $late [get_ports $ports]
   set_input_delay {*}$outside -min $early [get_ports $ports]
 }
 foreach {ports late early} {
-  {pt_done}                      1.7 0.05
+  {pt_done}                      1.2 0.0
   {rd_a_req rd_a_addr*}          1.0 0.0
-  {rd_b_req rd_b_addr*}          1.1 0.0
-  {pk_valid pk_data*}            2.0 0.0
-  {scan_out*}                    3.6 0.0
+  {rd_b_req rd_b_addr*}          1.9 0.0
+  {pk_valid pk_data*}            1.2 0.0
+  {scan_out*}                    3.5 0.0
 } {
   set_output_delay {*}$outside -max $late [get_ports $ports]
   set_output_delay {*}$outside -min $early [get_ports $ports]

@@ -694,6 +694,226 @@ has its own chains of at most 600 flops, and no chain ends on a
 synchronizer's first stage. Clock gates use the kit's scan-enabled gate, and
 SRAMs, clock gates and synchronizers are instantiated through wrappers.
 
+The 133 MHz grade
+-----------------
+
+The grade is the same product at 7.5 ns (133.3 MHz): the function of
+release 1.3, with both late changes written into its RTL, in the same
+outlines, pins and supply points. Its levels are ``mda_corr_133`` and
+``mda_top_133``. The 117.6 MHz levels and their builds stay as they are.
+The neighbours' delays at the top's ports do not change with the grade,
+so the look input keeps 3.4 ns, the results 4.25 ns and the register port
+9 ns each way. Crossings and the reset inputs are bounded by one core
+period, 7.5 ns, in both modes. The kit's SRAM documents give no minimum
+cycle time, only a one-cycle access and the Liberty's 0.4 ns minimum clock
+pulse width.
+
+At 7.5 ns the SRAMs leave little of the cycle. The bank's clock to output
+is 6.56 to 6.86 ns over its slow load and slew tables and the surface
+SRAM's 6.38 to 6.69 ns, so a read has about 0.6 ns of wire, setup and
+uncertainty left before the derate.
+
+Release 1.3 at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+Before any new layout, release 1.3's routed databases were timed with the
+grade's constraints (``make retime-mda_corr RETIME_SDC_LEVEL=mda_corr_133``
+and the same for the top, on the flow's own extraction, with release 1.3's
+partition views at the top). The table gives, for each class, the worst
+setup path at the slow corner and the number of path ends under +0.3 ns.
+Hold does not depend on the period, and its worst figures are those of
+release 1.3.
+
+.. list-table:: Setup at the slow corner, release 1.3 at 7.5 ns
+   :header-rows: 1
+
+   * - Class
+     - Level
+     - Under +0.3 ns
+     - Worst (ns)
+     - Worst path
+   * - SRAM reads
+     - top
+     - 20
+     - +0.189
+     - ``u_bank2.u_sram/B_DOUT[1]`` to ``u_bank2.rd_data[1]``
+   * - SRAM reads
+     - partition
+     - 0
+     - +0.390
+     - ``u_surface_ram.u_macro/A_DOUT[8]`` to ``read_data_q[8]``
+   * - Bank-to-partition read buses
+     - top
+     - 0
+     - +5.074
+     - ``u_read_router.out_data[40]`` to ``u_corr0/rd_b_data[8]``
+   * - Bank-to-partition read buses
+     - partition
+     - 0
+     - +3.979
+     - ``rd_a_data[22]`` to ``rd_a_data_q[22]``
+   * - Look input and results ports
+     - top
+     - 0
+     - +0.707
+     - ``res_ready`` to ``u_shift_fit.res_data[31]``
+   * - Lanes' one-cycle accumulate
+     - partition
+     - 0
+     - +0.424
+     - ``u_surface_ctrl.lane_shift_q`` to ``g_lane[14].u_lane.sum_q[31]``
+   * - Fit multiplier and divider
+     - top
+     - 0
+     - +0.372
+     - ``u_shift_fit.op_coefficient[10]`` to ``u_multiplier.high_product[22]``
+   * - Surface update and peak finder
+     - partition
+     - 0
+     - +0.373
+     - ``u_peak.left_q[2]`` to ``u_peak.curvature_q[31]``
+   * - Detector and other logic
+     - top
+     - 0
+     - +0.333
+     - ``u_detector.q_square[0]`` to ``u_detector.power[31]``
+   * - Crossings and resets
+     - top
+     - 0
+     - +0.754
+     - ``u_core_reset.stage2`` to ``u_corr0/rst_n`` (recovery)
+   * - SRAM inputs
+     - top
+     - 0
+     - +2.438
+     - ``u_bank_writer.wr_addr[2]`` to ``u_bank5.u_sram/A_ADDR[2]``
+   * - SRAM inputs
+     - partition
+     - 0
+     - +5.241
+     - ``u_surface_ctrl.ram_enable_q`` to ``A_MEN``
+   * - Scan shift
+     - top
+     - 0
+     - +5.979
+     - ``u_reg_file.xack_rdata[23]`` to ``u_rp_frontend.rp_rdata[23]``
+
+Only the bank reads fall under +0.3 ns. The surface reads and four logic
+classes lie within 0.45 ns, and every port, bus and crossing keeps more
+than 0.7 ns. At the fast corner the worst hold is +0.081 ns (scan shift at
+the top's reset synchronizer) and the worst SRAM input +0.104 ns
+(``B_ADDR[0]`` of bank 0, +0.089 ns in sign-off).
+
+Plan
+~~~~
+
+Each class is fixed at its cause, and no RTL stage is added.
+
+* **SRAM reads.** The SRAM clock pins lead the registers around them by
+  0.8 ns instead of 0.5 ns, at both levels (``SRAM_CLOCK_LEAD``). Every read
+  gains 0.3 ns, which brings the bank reads to about +0.5 ns. The lead also
+  adds 0.3 ns to the hold of every SRAM input, and it costs the same at
+  their setup, where the worst pin keeps about +2.1 ns at the top (a bank's
+  write address) and +4.9 ns in the partition. Capture registers clocked
+  later would cost hold at their next stage and on their scan hops, and so
+  area, for the same gain. The read registers already stand at the pins.
+* **Read buses.** They keep 4 ns or more, so they need no repeater plan on
+  Metal5 and no stage. Grant to sample stays four cycles of the five that
+  the prefetch depth allows.
+* **Logic classes.** The lanes, the fit, the peak finder and the detector
+  are synthesized and repaired against 7.5 ns. Release 1.3 was built against
+  8.503 ns, and its repair stopped once those paths met that period.
+* **Ports, crossings and resets.** The neighbours' delays stay in
+  nanoseconds, and every such path keeps more than 0.7 ns at 7.5 ns. The
+  bound of one core period falls from 8.5 ns to 7.5 ns.
+* **Clock tree.** It stays balanced, with no skew on purpose, buf_4 leaves
+  and the same latency, so that the partitions' views and the top agree as
+  in release 1.3.
+* **Scan shift.** It runs at 40 ns as before. The chains, their lengths and
+  their hold repair do not change.
+
+SRAM input margin
+~~~~~~~~~~~~~~~~~
+
+The grade is the next base, so the SRAM inputs are repaired 0.30 ns beyond
+the flow's hold margin, up from 0.22 ns (section Hold margin at the SRAM
+inputs). The larger clock lead gives 0.3 ns of that before the repair adds
+any delay cell, so the raised margin costs few cells. Its price is at the
+SRAM inputs' setup, given above.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The top's wires and registers behind the partition's ports are alike in
+both grades, and their arrivals do not change with the period. The budgets
+at 7.5 ns therefore started from the figures that flat timing gave the
+117.6 MHz grade (``runs/flat_timing.rst``), in nanoseconds from the mean
+clock arrival. They were revised once from flat timing of the grade's first
+two routed levels, to the latest arrival over the four copies at the slow
+corner plus 0.25 ns and the earliest at the fast corner less 0.1 ns
+(``runs/grade_133.rst``). The read bus of partition 0's ``b`` stream
+arrived at 3.48 ns, well over its starting budget of 2.2 ns. In the
+grade's top the output register ``u_read_router.out_data[56]`` drives
+155 fF with three loads, and reaches ``u_corr0/rd_b_data[24]`` through two
+``sg13g2_inv_1`` repeaters of 0.87 and 0.84 ns, which the repair left small
+because that path still had 3 ns of slack. Inside the partition those
+inputs go straight into registers at the pins, so the larger budget costs
+nothing there.
+
+.. list-table:: Functional budgets at 7.5 ns (late, early)
+   :header-rows: 1
+
+   * - Ports
+     - Start
+     - Revised
+   * - ``pt_start``, ``pt_cfg`` in
+     - 2.0, 0.0
+     - 1.4, 0.0
+   * - ``pt_done`` out
+     - 1.7, 0.05
+     - 1.2, 0.0
+   * - ``rd_a_valid``, ``rd_a_data`` in
+     - 2.4, 0.0
+     - 2.7, 0.0
+   * - ``rd_a_req``, ``rd_a_addr`` out
+     - 1.0, 0.0
+     - 1.0, 0.0
+   * - ``rd_b_valid``, ``rd_b_data`` in
+     - 2.2, 0.0
+     - 3.8, 0.0
+   * - ``rd_b_req``, ``rd_b_addr`` out
+     - 1.1, 0.0
+     - 1.9, 0.0
+   * - ``pk_ready`` in
+     - 3.5, 0.1
+     - 1.9, 0.05
+   * - ``pk_valid``, ``pk_data`` out
+     - 2.0, 0.0
+     - 1.2, 0.0
+   * - ``rst_n`` in
+     - 3.9, 0.6
+     - 4.3, 0.85
+   * - scan inputs
+     - 4.5, 0.0
+     - 5.0, 0.0
+   * - ``scan_out``
+     - 3.6, 0.0
+     - 3.5, 0.0
+
+In shift the functional ports keep a quarter of the 40 ns period, and the
+revision took ``rst_n`` from 13.8 to 14.1 ns, the scan inputs from 12.2 to
+12.7 ns and ``scan_out`` from 11.4 to 11.7 ns.
+
+Spares
+~~~~~~
+
+The spare clusters are those of release 1.2, 19 in the partition and 34 at
+the top. The grade's top registers need 149 um of cover reach from 34 sites,
+and the farthest comes out at 145.0 um at placement. Its sites are held 3 um
+inside the routed check's 150 um rather than 5 um, since legalization moved
+the released top's farthest register by 2.6 um. A 35th cluster would put
+the top's spare share at the 2% bound.
+
 Late changes
 ------------
 

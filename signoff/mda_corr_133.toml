@@ -23,69 +23,69 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Partition port budgets, counted from the mean clock arrival. The top's wires
-# and registers behind these ports are those of the 117.6 MHz grade, so the
-# budgets start from its revised figures (runs/flat_timing.rst), each of
-# which leaves the partition's side of the path at least 3.6 ns of 7.5.
+# Partition port budgets, counted from the mean clock arrival. They started
+# from the 117.6 MHz grade's, since the top's wires and registers behind these
+# ports are alike, and were revised once from flat timing of the grade's two
+# routed levels (runs/grade_133.rst).
 [[timing.port]]
 name = "pt_start"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 1.4]
 
 [[timing.port]]
 name = "pt_cfg*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 1.4]
 
 [[timing.port]]
 name = "rd_a_valid"
 modes = ["func"]
-input_ns = [0.0, 2.4]
+input_ns = [0.0, 2.7]
 
 [[timing.port]]
 name = "rd_a_data*"
 modes = ["func"]
-input_ns = [0.0, 2.4]
+input_ns = [0.0, 2.7]
 
 [[timing.port]]
 name = "rd_b_valid"
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "rd_b_data*"
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "pk_ready"
 modes = ["func"]
-input_ns = [0.1, 3.5]
+input_ns = [0.05, 1.9]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.6, 3.9]
+input_ns = [0.85, 4.3]
 
 [[timing.port]]
 name = "scan_mode"
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "pt_done"
 modes = ["func"]
-output_ns = [0.05, 1.7]
+output_ns = [0.0, 1.2]
 
 [[timing.port]]
 name = "rd_a_req"
@@ -100,38 +100,38 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name = "rd_b_req"
 modes = ["func"]
-output_ns = [0.0, 1.1]
+output_ns = [0.0, 1.9]
 
 [[timing.port]]
 name = "rd_b_addr*"
 modes = ["func"]
-output_ns = [0.0, 1.1]
+output_ns = [0.0, 1.9]
 
 [[timing.port]]
 name = "pk_valid"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 1.2]
 
 [[timing.port]]
 name = "pk_data*"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 1.2]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.0, 13.8]
+input_ns = [0.0, 14.1]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 12.2]
-output_ns = [0.0, 11.4]
+input_ns = [0.0, 12.7]
+output_ns = [0.0, 11.7]
 
 [[timing.port]]
 name = "*"
