@@ -27,3 +27,17 @@ flat-timing-133:
 	+$(MAKE) --no-print-directory flat-timing $(GRADE_FLAT)
 clock-report-133:
 	+$(MAKE) --no-print-directory clock-report $(GRADE_FLAT)
+
+# The partition's port arrivals in flat timing held to its budgets, which
+# must also fail with every late budget cut to 0.1 ns
+.PHONY: check-budgets-133
+check-budgets-133:
+	python3 scripts/port_budgets.py --config signoff/mda_corr_133.toml --def $(GRADE_CORR_B)/final.def \
+	  --out build/flat_133/budgets.csv
+	python3 scripts/check_budgets.py --budgets build/flat_133/budgets.csv --flat build/flat_133 \
+	  | tee build/flat_133/budgets.txt
+	awk -F, -v OFS=, 'NR > 1 { $$7 = 0.1 } 1' build/flat_133/budgets.csv > build/flat_133/budgets_cut.csv
+	if python3 scripts/check_budgets.py --budgets build/flat_133/budgets_cut.csv --flat build/flat_133 \
+	    > build/flat_133/budgets_cut.txt; then echo "FAIL the budget check passed budgets of 0.1 ns"; exit 1; fi
+	grep -m 1 '^FAIL' build/flat_133/budgets_cut.txt
+	echo "budget check ran, and failed as it must on budgets of 0.1 ns"
