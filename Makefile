@@ -470,7 +470,7 @@ SIGNOFF_STEPS = signoff-mda_corr views-mda_corr gds-mda_top check-power-sources 
   scan-shift-eco-mda_corr scan-shift-eco-mda_top xprop-eco-mda_corr xprop-eco-mda_top \
   signoff-eco2 check-final-eco2 check-spares-eco2 flat-timing-eco2 scan-shift-eco2 scan-free-spare-eco2 xprop-eco2 \
   signoff-mda_corr_133 views-mda_corr_133 signoff-mda_top_133 views-mda_top_133 check-footprint-133 \
-  flat-timing-133 clock-report-133 sram-hold-mda_corr_133 sram-hold-mda_top_133 \
+  flat-timing-133 check-budgets-133 clock-report-133 sram-hold-mda_corr_133 sram-hold-mda_top_133 \
   scan-shift-133-mda_corr scan-shift-133-mda_top xprop-133-mda_corr xprop-133-mda_top \
   check-final-mda_corr_133 check-final-mda_top_133 check-spares-mda_corr_133 check-spares-mda_top_133 \
   handoff

@@ -607,3 +607,113 @@ released top) and an exhaustive check of the new cones' gates.
      - Text and rows brought to the change, and the congestion map drawn
        again from the released top's global route.
      - ``doc/spec.rst``, this file, ``runs/mda_top_routed_congestion.png``
+
+Review of the 133 MHz grade
+---------------------------
+
+The grade's timing plan (``doc/spec.rst``, section The 133 MHz grade) was
+reviewed by a reviewer with no part in it, who had the grade's
+requirements, the plan, the re-timed classes of release 1.3 and the
+grade's first routed levels. The review ran static timing on both levels
+with the flow's and with sign-off's parasitics, and flat timing in every
+mode and corner. It ran no layout and no simulation, and did not look at
+the typical corner. The cases below held on the first layouts.
+
+- **Surface SRAM read.** +0.930 ns at the slow corner, with a 0.84 ns lead.
+- **SRAM inputs' setup with the larger lead.** +2.067 ns at the top (bank
+  4, ``A_ADDR[8]``), 0.37 ns less than release 1.3 at 7.5 ns, and +5.049 ns
+  in the partition.
+- **SRAM inputs' hold at the fast corner.** Every one of the top's 432 pins
+  keeps +0.329 ns or more, and bank 0's ``B_ADDR[0]`` is at +0.420 ns, up
+  from +0.089 ns. Five of the partition's address pins lie between +0.274
+  and +0.297 ns.
+- **Register-port crossings at 7.5 ns.** +6.307 and +6.418 ns. The tightest
+  path under the bound is ``scan_en`` into the ``rp_clk`` flops' scan
+  enables, at +2.035 ns.
+- **Resets.** ``rst_n`` to its synchronizer +3.962 ns, and the core reset to
+  the partitions' ``rst_n`` (recovery) +0.775 ns.
+- **Look input and results.** ``lk_valid`` into the throttle flag +1.793 ns
+  and ``lk_data[3]`` hold +0.087 ns; ``res_ready`` +0.819 ns and hold at the
+  ``res_`` outputs +0.121 ns.
+- **Scan shift at 40 ns.** Setup +6.307 ns and hold +0.091 ns, with chains
+  of at most 452 flops at the top and 501 in the partition. The 394
+  registers that the tree clocks 0.2 to 0.33 ns after the mean keep
+  +0.150 ns of hold or more, their scan hops included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bank reads gained 0.20 ns, not 0.3 ns: bank 6's read at +0.390 ns
+       in sign-off. The lead was aimed at the mean of the registers that
+       drive a bank, while bank 6's read registers for bits 0 to 5 hang on
+       near leaves at 2.309 ns, against 2.62 ns for its other bits, so bit 0
+       saw a lead of 0.583 ns.
+     - moderate
+     - At the top the lead also counts from the earliest register that
+       captures a bank's read (``SRAM_LEAD_READS``). It adds no cell and
+       costs only the bank inputs' setup.
+     - the CTS log's read register leads and the top's setup in
+       ``runs/grade_133.rst``
+   * - G2
+     - The plan said that the lead adds 0.3 ns to every SRAM input's hold.
+       It is a fixed set of tree stages and shrinks at the fast corner,
+       where it gave 0.29 to 0.38 ns against 0.19 to 0.20 ns before. The
+       top's SRAM hold cells rose from 208 to 241.
+     - minor
+     - The specification's sentences are corrected.
+     - ``doc/spec.rst``, section SRAM input margin
+   * - G3
+     - The re-timed classes list only hold paths under +0.3 ns, so they
+       cannot stand as the record of every SRAM input.
+     - minor
+     - The record gives every SRAM input group's hold at the fast corner
+       on sign-off's parasitics.
+     - ``make sram-hold-mda_corr_133 sram-hold-mda_top_133``,
+       ``runs/grade_133.rst``
+   * - G4
+     - Partition 0's ``b`` read bus arrived at 3.48 ns against its starting
+       budget of 2.2 ns (``u_read_router.out_data[56]``, an ``sdfrbpq_1``
+       driving 155 fF through two ``inv_1``). Flat timing passed all the
+       same, since nothing held the arrivals to the budgets.
+     - minor
+     - The budgets were revised once from flat timing, and a check now
+       holds every partition port's arrival to its budget. It fails on the
+       starting budgets and on budgets cut to 0.1 ns.
+     - ``make check-budgets-133``
+   * - G5
+     - The read-bus class left out the read router's own output registers.
+       Their round select (``part_round[0]`` to ``out_data[61]``, +0.896 ns)
+       is the bus's tightest hop, and the plan's "4 ns or more" was wrong.
+     - minor
+     - The class takes the router's output registers, and the plan's
+       figures are corrected.
+     - ``scripts/timing_classes.py``, ``doc/spec.rst``
+   * - G6
+     - The top's cells took 413,193 of 765,776 um2 (53.96%), 306 um2 under
+       the band's top. Placement gave 51.4%, and the tree and repairs added
+       2.6 points, so a gate of 53.8% at global placement could not see it.
+     - moderate
+     - Fixes at the top are kept free of cells (G1 adds none). The rebuild
+       with the revised partition views came to 53.5%.
+     - the floorplan check in ``runs/grade_133.rst``
+   * - G7
+     - The plan said that the tree keeps release 1.3's latency. It rose
+       from 1.339 to 1.469 ns in the partition and from 2.115 to 2.352 ns
+       at the top, and port skew from 0.267 to 0.328 ns, under the 0.5 ns
+       limit.
+     - minor
+     - The plan's sentence is corrected.
+     - ``make clock-report-133``
+   * - G8
+     - The budget section said that the arrivals at the partition's ports
+       do not change, and then reported 3.48 ns against 1.913 ns before.
+     - minor
+     - Reworded: the period alone does not change them, the layout does.
+     - ``doc/spec.rst``, section Partition budgets

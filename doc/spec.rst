@@ -745,8 +745,8 @@ release 1.3.
    * - Bank-to-partition read buses
      - top
      - 0
-     - +5.074
-     - ``u_read_router.out_data[40]`` to ``u_corr0/rd_b_data[8]``
+     - +1.441
+     - ``u_pair_scheduler.part_round[0]`` to ``u_read_router.out_data[60]``
    * - Bank-to-partition read buses
      - partition
      - 0
@@ -800,7 +800,9 @@ release 1.3.
 
 Only the bank reads fall under +0.3 ns. The surface reads and four logic
 classes lie within 0.45 ns, and every port, bus and crossing keeps more
-than 0.7 ns. At the fast corner the worst hold is +0.081 ns (scan shift at
+than 0.7 ns. The read buses count the read router's own output registers,
+whose round select is their tightest hop, and the wires from those
+registers to the partitions, which keep +5.074 ns. At the fast corner the worst hold is +0.081 ns (scan shift at
 the top's reset synchronizer) and the worst SRAM input +0.104 ns
 (``B_ADDR[0]`` of bank 0, +0.089 ns in sign-off).
 
@@ -811,24 +813,28 @@ Each class is fixed at its cause, and no RTL stage is added.
 
 * **SRAM reads.** The SRAM clock pins lead the registers around them by
   0.8 ns instead of 0.5 ns, at both levels (``SRAM_CLOCK_LEAD``). Every read
-  gains 0.3 ns, which brings the bank reads to about +0.5 ns. The lead also
-  adds 0.3 ns to the hold of every SRAM input, and it costs the same at
-  their setup, where the worst pin keeps about +2.1 ns at the top (a bank's
-  write address) and +4.9 ns in the partition. Capture registers clocked
-  later would cost hold at their next stage and on their scan hops, and so
-  area, for the same gain. The read registers already stand at the pins.
-* **Read buses.** They keep 4 ns or more, so they need no repeater plan on
-  Metal5 and no stage. Grant to sample stays four cycles of the five that
-  the prefetch depth allows.
+  gains 0.3 ns at the slow corner, which brings the bank reads to about
+  +0.5 ns. At the top the lead also counts from the earliest register that
+  captures each bank's read (``SRAM_LEAD_READS``), since read registers on
+  near leaves can be clocked well before the mean of the registers that
+  drive the bank. The lead costs the same 0.3 ns at the SRAM inputs' setup,
+  where the worst pin keeps about +2.1 ns at the top (a bank's write
+  address) and +4.9 ns in the partition. Capture registers clocked later
+  would cost hold at their next stage and on their scan hops, and so area,
+  for the same gain. The read registers already stand at the pins.
+* **Read buses.** The wires to the partitions keep 5 ns and the router's
+  round select 1.4 ns, so they need no repeater plan on Metal5 and no
+  stage. Grant to sample stays four cycles of the five that the prefetch
+  depth allows.
 * **Logic classes.** The lanes, the fit, the peak finder and the detector
   are synthesized and repaired against 7.5 ns. Release 1.3 was built against
   8.503 ns, and its repair stopped once those paths met that period.
 * **Ports, crossings and resets.** The neighbours' delays stay in
   nanoseconds, and every such path keeps more than 0.7 ns at 7.5 ns. The
   bound of one core period falls from 8.5 ns to 7.5 ns.
-* **Clock tree.** It stays balanced, with no skew on purpose, buf_4 leaves
-  and the same latency, so that the partitions' views and the top agree as
-  in release 1.3.
+* **Clock tree.** It stays balanced, with no skew on purpose and buf_4
+  leaves, as in release 1.3. Its latency is whatever the placement gives,
+  and the top's tree balances against the partitions' views as before.
 * **Scan shift.** It runs at 40 ns as before. The chains, their lengths and
   their hold repair do not change.
 
@@ -837,17 +843,18 @@ SRAM input margin
 
 The grade is the next base, so the SRAM inputs are repaired 0.30 ns beyond
 the flow's hold margin, up from 0.22 ns (section Hold margin at the SRAM
-inputs). The larger clock lead gives 0.3 ns of that before the repair adds
-any delay cell, so the raised margin costs few cells. Its price is at the
-SRAM inputs' setup, given above.
+inputs). The larger clock lead is a fixed set of tree stages, so it shrinks
+at the fast corner, where it gives about 0.12 ns more hold than the 0.5 ns
+lead did, not 0.3 ns. The repair adds delay cells for the rest. The
+lead's price is at the SRAM inputs' setup, given above.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 The top's wires and registers behind the partition's ports are alike in
-both grades, and their arrivals do not change with the period. The budgets
-at 7.5 ns therefore started from the figures that flat timing gave the
-117.6 MHz grade (``runs/flat_timing.rst``), in nanoseconds from the mean
+both grades, and the period alone does not change their arrivals. The
+budgets at 7.5 ns therefore started from the figures that flat timing gave
+the 117.6 MHz grade (``runs/flat_timing.rst``), in nanoseconds from the mean
 clock arrival. They were revised once from flat timing of the grade's first
 two routed levels, to the latest arrival over the four copies at the slow
 corner plus 0.25 ns and the earliest at the fast corner less 0.1 ns

@@ -14,7 +14,8 @@ CLASSES = [
     ("SRAM reads", lambda mode, start, end, clocks: re.search(r"/[AB]_DOUT\[", start)),
     ("SRAM inputs", lambda mode, start, end, clocks: re.search(r"u_(sram|macro)/[AB]_", end)),
     ("bank-to-partition read buses", lambda mode, start, end, clocks:
-        re.search(r"u_corr\d/rd_[ab]_", end) or re.match(r"rd_[ab]_(data|valid)", start)),
+        re.search(r"u_corr\d/rd_[ab]_", end) or re.match(r"rd_[ab]_(data|valid)", start)
+        or re.match(r"u_read_router\.out_", end)),
     ("look input and results ports", lambda mode, start, end, clocks:
         re.match(r"(lk_|res_)", start) or re.match(r"(lk_|res_)", end)),
     ("lanes' one-cycle accumulate", lambda mode, start, end, clocks:

@@ -72,6 +72,41 @@ proc ::launching_registers {sram port} {
   return $found
 }
 
+# Registers that one port's read data reaches through logic
+proc ::capturing_registers {sram port} {
+  set found {}
+  set seen {}
+  set queue {}
+  foreach pin [$sram getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [regexp "^${port}_DOUT" [[$pin getMTerm] getName]]} {
+      lappend queue [$pin getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[dict exists $seen $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set seen $inst 1
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # An SRAM clock pin joins a tree net through a buffer of its own beside the
 # net's driver, where SRAM_CLOCK_TAP names the cell. Hung on the net
 # straight, the pin's long wire slows the driver and every register below it.
@@ -142,7 +177,24 @@ foreach sram [$block getInsts] {
       error "no register found that drives port $port of $sram_name"
     }
     set launch_mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-    set target [expr {$launch_mean - $sram_lead}]
+    set reference $launch_mean
+
+    # With SRAM_LEAD_READS, the lead also holds against the earliest register
+    # that captures the port's read data, since a read register clocked
+    # early on a near leaf takes the gain of the lead away.
+    set capture_first ""
+    if {[env_var_equals SRAM_LEAD_READS 1]} {
+      foreach register [::capturing_registers $sram $port] {
+        set arrival [::clock_arrival_at [$register getName]/CLK]
+        if {$capture_first eq "" || $arrival < $capture_first} {
+          set capture_first $arrival
+        }
+      }
+      if {$capture_first ne "" && $capture_first < $reference} {
+        set reference $capture_first
+      }
+    }
+    set target [expr {$reference - $sram_lead}]
 
     # Nearest tree net of the clock's sense that has room for one more load.
     # The wire from a net high in the tree to the SRAM can be long, so a
@@ -213,6 +265,10 @@ foreach sram [$block getInsts] {
     }
     puts [format "clock tree: %s/%s_CLK on %s with %d buffers, at %.3f ns, launch mean %.3f ns, lead %.3f ns" \
       $sram_name $port [$chosen getName] $added $arrival $launch_mean [expr {$launch_mean - $arrival}]]
+    if {$capture_first ne ""} {
+      puts [format "clock tree: %s/%s_CLK first read register at %.3f ns, lead %.3f ns" \
+        $sram_name $port $capture_first [expr {$capture_first - $arrival}]]
+    }
     lappend sram_ports $sram_name $port
   }
 }

@@ -108,6 +108,10 @@ export SRAM_HOLD_MARGIN = 0.30
 # The banks' clocks lead the registers around them by 0.8 ns, not 0.5, for
 # their reads at 7.5 ns (doc/spec.rst, section The 133 MHz grade).
 export SRAM_CLOCK_LEAD = 0.8
+# The lead also counts from the earliest register that captures a bank's
+# read, since some read registers hang on near leaves up to 0.3 ns ahead
+# of the launching registers' mean, which left bank 6's read at +0.39 ns.
+export SRAM_LEAD_READS = 1
 # Each bank clock hangs on the tree through a buffer of its own. Hung on the
 # tree net straight, the banks' pins loaded weak leaf drivers and put the bank
 # registers up to 0.46 ns behind the tree's mean (port skew, release 1.1).
