@@ -24,7 +24,8 @@ set_load 0.010 [all_outputs]
 # 117.6 MHz grade's and were revised once from flat timing of the grade's two
 # routed levels (runs/grade_133.rst): the latest arrival over the four copies
 # at the slow corner plus 0.25 ns, and the earliest at the fast corner less
-# 0.1 ns.
+# 0.1 ns. pt_done and the early edge of rst_n take more, since the top's
+# paths to them moved by up to 0.56 ns between two builds of the top.
 # pk_ready enables the pk output register directly. rst_n is checked for
 # recovery and removal.
 source /opt/signoff/sdc.tcl
@@ -34,14 +35,14 @@ foreach {ports late early} {
   {rd_a_valid rd_a_data*}        2.7 0.0
   {rd_b_valid rd_b_data*}        3.8 0.0
   {pk_ready}                     1.9 0.05
-  {rst_n}                        4.3 0.85
+  {rst_n}                        4.3 0.2
   {scan_mode scan_en scan_in*}   5.0 0.0
 } {
   set_input_delay {*}$outside -max $late [get_ports $ports]
   set_input_delay {*}$outside -min $early [get_ports $ports]
 }
 foreach {ports late early} {
-  {pt_done}                      1.2 0.0
+  {pt_done}                      2.5 0.0
   {rd_a_req rd_a_addr*}          1.0 0.0
   {rd_b_req rd_b_addr*}          1.9 0.0
   {pk_valid pk_data*}            1.2 0.0

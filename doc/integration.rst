@@ -21,8 +21,9 @@ Hand-off files
 ``make handoff`` gathers both levels of the frozen design, of the
 partition's ECO and of the top's change around it into
 ``build/handoff/VARIANT/LEVEL/`` (``frozen``, ``eco`` or ``eco2``,
-``mda_corr`` or ``mda_top``). The ``eco2`` variant's partition is the ECO
-partition. It copies or writes every item afresh on each run and fails
+``mda_corr`` or ``mda_top``), and the 133 MHz grade's two levels into
+``build/handoff/grade133/mda_corr_133/`` and ``mda_top_133/``. The ``eco2``
+variant's partition is the ECO partition. It copies or writes every item afresh on each run and fails
 for each one whose source is missing, so a folder is complete only when the
 target passes. ``runs/handoff.rst`` records its runs.
 
@@ -456,3 +457,53 @@ holds 453 flops. Header bit 14 is the only change at the ports
 and outline are those of release 1.2, so the hand-off's ``eco2`` variant
 differs from ``eco`` in the top's GDS, netlist, DEF, parasitics and timing
 models.
+
+The 133 MHz grade
+-----------------
+
+Release 1.4 adds a faster grade of the same block, ``mda_top_133`` with
+four copies of ``mda_corr_133``, for 7.5 ns on ``clk``. It drops into the
+same slot. Its top has the released top's outline, pins, pin order and
+supply points, which ``make check-footprint-133`` holds against release
+1.3's routed top, and its partition has the same outline. The chip takes
+one grade or the other.
+
+What differs between the grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 117.6 MHz
+     - 133 MHz grade
+   * - ``clk`` period
+     - 8.503 ns
+     - 7.5 ns
+   * - Bound on crossings and reset inputs
+     - 8.5 ns
+     - 7.5 ns, in both modes
+   * - Scan ports in functional mode
+     - a quarter of 8.503 ns
+     - a quarter of 7.5 ns
+   * - Function
+     - release 1.3, both late changes as metal-only ECOs
+     - release 1.3, both late changes in the RTL
+   * - Hand-off folder
+     - ``build/handoff/frozen``, ``eco``, ``eco2``
+     - ``build/handoff/grade133``
+   * - File names of the views
+     - ``mda_top.lef``, ``mda_top_slow.lib`` and so on
+     - ``mda_top_133.lef``, ``mda_top_133_slow.lib`` and so on
+
+The look input keeps 3.4 ns, the results 4.25 ns and the register port
+9 ns each way, and ``rp_clk`` stays at 20 ns. The grade's layout, GDS and
+views keep the cell names ``mda_top`` and ``mda_corr``, because the
+benches, the patches and the chip's netlist name those modules. Two
+libraries with the same cell name must not be read together, so a chip
+flow reads the views of one grade only.
+
+The SRAMs' clocks lead their registers by 0.8 ns in the grade, where the
+117.6 MHz levels have 0.5 ns, and the top's tree also counts the lead from
+each bank's earliest read register. The partition's budgets were revised
+once from the grade's own flat timing (``spec.rst``, section The 133 MHz
+grade), so the grade's ``port_budgets.csv`` differs from the 117.6 MHz one.

@@ -65,7 +65,7 @@ input_ns = [0.05, 1.9]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.85, 4.3]
+input_ns = [0.2, 4.3]
 
 [[timing.port]]
 name = "scan_mode"
@@ -85,7 +85,7 @@ input_ns = [0.0, 5.0]
 [[timing.port]]
 name = "pt_done"
 modes = ["func"]
-output_ns = [0.0, 1.2]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "rd_a_req"
