@@ -24,17 +24,20 @@ set_load 0.010 [all_outputs]
 # 117.6 MHz grade's and were revised once from flat timing of the grade's two
 # routed levels (runs/grade_133.rst): the latest arrival over the four copies
 # at the slow corner plus 0.25 ns, and the earliest at the fast corner less
-# 0.1 ns. pt_done and the early edge of rst_n take more, since the top's
-# paths to them moved by up to 0.56 ns between two builds of the top.
+# 0.1 ns. The ports that meet a register at the pin then took half the
+# period, because the top's paths to them have ns to spare and moved by up
+# to 0.8 ns from one build of the top to the next, which a budget that
+# hugs one build's arrival cannot follow. rst_n and the scan ports keep
+# the measured figures, since they cross the die and are tight inside.
 # pk_ready enables the pk output register directly. rst_n is checked for
 # recovery and removal.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 foreach {ports late early} {
-  {pt_start pt_cfg*}             1.4 0.0
-  {rd_a_valid rd_a_data*}        2.7 0.0
-  {rd_b_valid rd_b_data*}        3.8 0.0
-  {pk_ready}                     1.9 0.05
+  {pt_start pt_cfg*}             3.75 0.0
+  {rd_a_valid rd_a_data*}        3.75 0.0
+  {rd_b_valid rd_b_data*}        3.75 0.0
+  {pk_ready}                     3.75 0.05
   {rst_n}                        4.3 0.2
   {scan_mode scan_en scan_in*}   5.0 0.0
 } {
@@ -42,10 +45,10 @@ foreach {ports late early} {
   set_input_delay {*}$outside -min $early [get_ports $ports]
 }
 foreach {ports late early} {
-  {pt_done}                      2.5 0.0
-  {rd_a_req rd_a_addr*}          1.0 0.0
-  {rd_b_req rd_b_addr*}          1.9 0.0
-  {pk_valid pk_data*}            1.2 0.0
+  {pt_done}                      3.75 0.0
+  {rd_a_req rd_a_addr*}          3.75 0.0
+  {rd_b_req rd_b_addr*}          3.75 0.0
+  {pk_valid pk_data*}            3.75 0.0
   {scan_out*}                    3.5 0.0
 } {
   set_output_delay {*}$outside -max $late [get_ports $ports]

@@ -505,5 +505,8 @@ flow reads the views of one grade only.
 The SRAMs' clocks lead their registers by 0.8 ns in the grade, where the
 117.6 MHz levels have 0.5 ns, and the top's tree also counts the lead from
 each bank's earliest read register. The partition's budgets were revised
-once from the grade's own flat timing (``spec.rst``, section The 133 MHz
-grade), so the grade's ``port_budgets.csv`` differs from the 117.6 MHz one.
+once from the grade's own flat timing, and the ports that meet a register
+at the partition's pin then took half the period (``spec.rst``, section
+The 133 MHz grade), so the grade's ``port_budgets.csv`` differs from the
+117.6 MHz one. ``make check-budgets-133`` holds the arrivals of flat timing
+to it.

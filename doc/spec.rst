@@ -867,49 +867,75 @@ because that path still had 3 ns of slack. Inside the partition those
 inputs go straight into registers at the pins, so the larger budget costs
 nothing there.
 
+The revised budgets did not hold at the next build of the top. Its path
+from ``pt_done`` moved from 0.93 to 1.76 ns, and then its path from
+``pk_data`` from 0.92 to 1.70 ns, while flat timing kept several
+nanoseconds on both. The top's repair never sees these budgets, and a
+budget that follows one build's arrival within 0.25 ns cannot follow the
+next. The ports that meet a register at the partition's pin therefore
+take half the period, 3.75 ns, which still leaves the partition 3.5 ns
+from the pin to that register or from it to the pin. ``rst_n`` and the scan
+ports cross the die and are tight inside the partition, so they keep the
+measured figures. ``make check-budgets-133`` holds every arrival of flat
+timing to these budgets.
+
 .. list-table:: Functional budgets at 7.5 ns (late, early)
    :header-rows: 1
 
    * - Ports
      - Start
      - Revised
+     - Final
    * - ``pt_start``, ``pt_cfg`` in
      - 2.0, 0.0
      - 1.4, 0.0
+     - 3.75, 0.0
    * - ``pt_done`` out
      - 1.7, 0.05
      - 1.2, 0.0
+     - 3.75, 0.0
    * - ``rd_a_valid``, ``rd_a_data`` in
      - 2.4, 0.0
      - 2.7, 0.0
+     - 3.75, 0.0
    * - ``rd_a_req``, ``rd_a_addr`` out
      - 1.0, 0.0
      - 1.0, 0.0
+     - 3.75, 0.0
    * - ``rd_b_valid``, ``rd_b_data`` in
      - 2.2, 0.0
      - 3.8, 0.0
+     - 3.75, 0.0
    * - ``rd_b_req``, ``rd_b_addr`` out
      - 1.1, 0.0
      - 1.9, 0.0
+     - 3.75, 0.0
    * - ``pk_ready`` in
      - 3.5, 0.1
      - 1.9, 0.05
+     - 3.75, 0.05
    * - ``pk_valid``, ``pk_data`` out
      - 2.0, 0.0
      - 1.2, 0.0
+     - 3.75, 0.0
    * - ``rst_n`` in
      - 3.9, 0.6
      - 4.3, 0.85
+     - 4.3, 0.2
    * - scan inputs
      - 4.5, 0.0
+     - 5.0, 0.0
      - 5.0, 0.0
    * - ``scan_out``
      - 3.6, 0.0
      - 3.5, 0.0
+     - 3.5, 0.0
 
-In shift the functional ports keep a quarter of the 40 ns period, and the
-revision took ``rst_n`` from 13.8 to 14.1 ns, the scan inputs from 12.2 to
-12.7 ns and ``scan_out`` from 11.4 to 11.7 ns.
+In shift the functional ports keep a quarter of the 40 ns period. The
+top's scan and reset nets cross the die and reach the partition after 11 to
+14 ns, which moved by 0.4 ns between builds too, so ``rst_n`` and the scan
+ports take half the shift period, 20 ns, where the partition keeps over
+15 ns inside.
 
 Spares
 ~~~~~~

@@ -26,41 +26,43 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # Partition port budgets, counted from the mean clock arrival. They started
 # from the 117.6 MHz grade's, since the top's wires and registers behind these
 # ports are alike, and were revised once from flat timing of the grade's two
-# routed levels (runs/grade_133.rst).
+# routed levels (runs/grade_133.rst). The ports that meet a register at the
+# pin then took half the period, since the top's paths to them moved by up
+# to 0.8 ns between builds of the top.
 [[timing.port]]
 name = "pt_start"
 modes = ["func"]
-input_ns = [0.0, 1.4]
+input_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "pt_cfg*"
 modes = ["func"]
-input_ns = [0.0, 1.4]
+input_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "rd_a_valid"
 modes = ["func"]
-input_ns = [0.0, 2.7]
+input_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "rd_a_data*"
 modes = ["func"]
-input_ns = [0.0, 2.7]
+input_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "rd_b_valid"
 modes = ["func"]
-input_ns = [0.0, 3.8]
+input_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "rd_b_data*"
 modes = ["func"]
-input_ns = [0.0, 3.8]
+input_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "pk_ready"
 modes = ["func"]
-input_ns = [0.05, 1.9]
+input_ns = [0.05, 3.75]
 
 [[timing.port]]
 name = "rst_n"
@@ -85,37 +87,37 @@ input_ns = [0.0, 5.0]
 [[timing.port]]
 name = "pt_done"
 modes = ["func"]
-output_ns = [0.0, 2.5]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "rd_a_req"
 modes = ["func"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "rd_a_addr*"
 modes = ["func"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "rd_b_req"
 modes = ["func"]
-output_ns = [0.0, 1.9]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "rd_b_addr*"
 modes = ["func"]
-output_ns = [0.0, 1.9]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "pk_valid"
 modes = ["func"]
-output_ns = [0.0, 1.2]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "pk_data*"
 modes = ["func"]
-output_ns = [0.0, 1.2]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "scan_out*"
@@ -125,13 +127,13 @@ output_ns = [0.0, 3.5]
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.0, 14.1]
+input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 12.7]
-output_ns = [0.0, 11.7]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "*"
