@@ -118,3 +118,13 @@ release_1_3_release_corr_eco,2026-12-22,3819658,mda_corr_eco,sign-off --release,
 release_1_3_release_top_eco,2026-12-22,3819658,mda_top_eco,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,SIGNOFF PASS with 32 checks on the release_1_3 build (runs/release_1_3.rst)
 release_1_3_release_top_eco2,2026-12-22,3819658,mda_top_eco2,sign-off --release,1.186,0.000,0.071,,0,409017,53.4,SIGNOFF PASS with 32 checks on the release_1_3 build (runs/release_1_3.rst)
 release_1_3_antenna_eco2,2026-12-22,3819658,mda_top_eco2,stricter antenna deck (by hand),,,,,0,,,"the top's GDS after the throttle flag, 815 s, 0 items in 31 categories (runs/release_1_3.rst)"
+retime_1_3_at_7p5,2026-12-22,fe9c934,mda_corr+mda_top,re-timing of release 1.3 at 7.5 ns,0.189,,0.081,,,,,"flow extraction; only the bank reads under +0.3 ns (doc/spec.rst, The 133 MHz grade)"
+grade_133_a_corr,2026-12-22,b51e3ca,mda_corr_133,sign-off,0.568,0.000,0.096,,0,254750,52.9,"all checks but record passed (runs/grade_133.rst)"
+grade_133_a_top,2026-12-22,b51e3ca,mda_top_133,sign-off,0.390,0.000,0.088,,0,413193,54.0,"all checks but levels and record passed; utilization 53.96% (runs/grade_133.rst)"
+grade_133_b_corr,2026-12-22,53ba28e,mda_corr_133,sign-off,0.290,0.000,0.098,,0,255099,52.9,"SIGNOFF PASS with revised budgets (runs/grade_133.rst)"
+grade_133_b_top,2026-12-22,53ba28e,mda_top_133,sign-off,0.256,0.000,0.084,,0,409447,53.5,"SIGNOFF PASS; budget check failed at pt_done and rst_n (runs/grade_133.rst)"
+grade_133_c_corr,2026-12-22,a8603d9,mda_corr_133,sign-off,0.511,0.000,0.064,,0,255509,53.0,"SIGNOFF PASS (runs/grade_133.rst)"
+grade_133_c_top,2026-12-22,a8603d9,mda_top_133,sign-off,0.619,0.000,0.063,,0,410426,53.6,"SIGNOFF PASS; budget check failed at pk_data (runs/grade_133.rst)"
+grade_133_d_corr,2026-12-22,04ed8d9,mda_corr_133,sign-off,0.306,0.000,0.093,,0,254943,52.9,"SIGNOFF PASS, recorded; budget check passes (runs/grade_133.rst)"
+grade_133_d_top,2026-12-22,04ed8d9,mda_top_133,sign-off,0.446,0.000,0.039,,0,410557,53.6,"SIGNOFF PASS, recorded; flat timing clean, footprint check passes (runs/grade_133.rst)"
+rel14_trial,2026-12-22,a8603d9,all,make signoff (stopped at the grade),,,,,0,,,"the five 117.6 MHz levels SIGNOFF PASS with release 1.3's figures and digests; stopped at the grade's sign-off (runs/grade_133.rst)"
