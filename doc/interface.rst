@@ -18,13 +18,17 @@ Clocks and resets
      - Reset
      - Logic
    * - ``clk``
-     - 8.503 ns (117.6 MHz)
+     - 8.503 ns (117.6 MHz), or 7.5 ns (133.3 MHz) in the 133 MHz grade
      - ``rst_n``, active low
      - everything but the register port front end
    * - ``rp_clk``
      - 20 ns (50 MHz), asynchronous to ``clk``
      - ``rp_rst_n``, active low
      - register port front end
+
+The 133 MHz grade has the same ports, registers and cycle behaviour; only
+the period of ``clk`` differs. A patch at five looks then takes 5,121
+cycles, 38.4 us.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. In scan shift (``scan_mode`` = 1) both
