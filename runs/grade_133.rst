@@ -281,6 +281,40 @@ frozen levels, the ECO partitions and both changes).
 Not run
 -------
 
+``signoff run --release`` ran on the working build of ``grade_133_d``,
+each level with an output folder of its own, and on the trial's build for
+the 117.6 MHz levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict under ``--release``
+     - Build, threads, time
+   * - ``mda_corr_133``
+     - ``SIGNOFF PASS mda_corr_133: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults``
+     - ``grade_133_d``, 3, 1,095 s
+   * - ``mda_top_133``
+     - ``SIGNOFF PASS mda_top_133: 31 passed; not applicable: frozen,
+       rebuilt, faults``
+     - ``grade_133_d``, 3, 1,842 s
+   * - ``mda_corr``
+     - ``SIGNOFF PASS mda_corr: 30 passed; not applicable: frozen, rebuilt,
+       levels, faults``
+     - ``rel14_trial``, 3, 1,068 s
+   * - ``mda_top``
+     - ``SIGNOFF PASS mda_top: 31 passed; not applicable: frozen, rebuilt,
+       faults``
+     - ``rel14_trial``, 3, 1,958 s
+   * - ``mda_corr_eco``
+     - ``SIGNOFF PASS mda_corr_eco: 31 passed; not applicable: rebuilt,
+       levels, faults``
+     - ``rel14_trial``, 3, 913 s
+
+``--release`` leaves the extra DRC rules out over 10,000 cells by the
+command's own rule; the grade's top judged them in its own run.
+
 Release 1.4's single ``make signoff`` from an empty build folder has not
 been run at 04ed8d9, so neither grade level is released; ``--release`` ran
 on the working build of ``grade_133_d``. Neither level's metal density was
