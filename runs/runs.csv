@@ -128,3 +128,8 @@ grade_133_c_top,2026-12-22,a8603d9,mda_top_133,sign-off,0.619,0.000,0.063,,0,410
 grade_133_d_corr,2026-12-22,04ed8d9,mda_corr_133,sign-off,0.306,0.000,0.093,,0,254943,52.9,"SIGNOFF PASS, recorded; budget check passes (runs/grade_133.rst)"
 grade_133_d_top,2026-12-22,04ed8d9,mda_top_133,sign-off,0.446,0.000,0.039,,0,410557,53.6,"SIGNOFF PASS, recorded; flat timing clean, footprint check passes (runs/grade_133.rst)"
 rel14_trial,2026-12-22,a8603d9,all,make signoff (stopped at the grade),,,,,0,,,"the five 117.6 MHz levels SIGNOFF PASS with release 1.3's figures and digests; stopped at the grade's sign-off (runs/grade_133.rst)"
+grade_133_d_release_corr,2026-12-22,04ed8d9,mda_corr_133,sign-off --release,0.306,0.000,0.093,,0,254943,52.9,"SIGNOFF PASS with 30 checks on the grade_133_d build (runs/grade_133.rst)"
+grade_133_d_release_top,2026-12-22,04ed8d9,mda_top_133,sign-off --release,0.446,0.000,0.039,,0,410557,53.6,"SIGNOFF PASS with 31 checks on the grade_133_d build (runs/grade_133.rst)"
+rel14_trial_release_corr,2026-12-22,a8603d9,mda_corr,sign-off --release,,,,,0,,,"SIGNOFF PASS with 30 checks on the rel14_trial build (runs/grade_133.rst)"
+rel14_trial_release_top,2026-12-22,a8603d9,mda_top,sign-off --release,,,,,0,,,"SIGNOFF PASS with 31 checks on the rel14_trial build (runs/grade_133.rst)"
+rel14_trial_release_corr_eco,2026-12-22,a8603d9,mda_corr_eco,sign-off --release,,,,,0,,,"SIGNOFF PASS with 31 checks on the rel14_trial build (runs/grade_133.rst)"
