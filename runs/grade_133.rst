@@ -311,6 +311,14 @@ the 117.6 MHz levels:
      - ``SIGNOFF PASS mda_corr_eco: 31 passed; not applicable: rebuilt,
        levels, faults``
      - ``rel14_trial``, 3, 913 s
+   * - ``mda_top_eco``
+     - ``SIGNOFF PASS mda_top_eco: 32 passed; not applicable: rebuilt,
+       faults``
+     - ``rel14_trial``, 3, about 1,900 s (the time was not recorded)
+   * - ``mda_top_eco2``
+     - ``SIGNOFF PASS mda_top_eco2: 32 passed; not applicable: rebuilt,
+       faults``
+     - ``rel14_trial``, 8, 1,063 s
 
 ``--release`` leaves the extra DRC rules out over 10,000 cells by the
 command's own rule; the grade's top judged them in its own run.

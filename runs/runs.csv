@@ -133,3 +133,5 @@ grade_133_d_release_top,2026-12-22,04ed8d9,mda_top_133,sign-off --release,0.446,
 rel14_trial_release_corr,2026-12-22,a8603d9,mda_corr,sign-off --release,,,,,0,,,"SIGNOFF PASS with 30 checks on the rel14_trial build (runs/grade_133.rst)"
 rel14_trial_release_top,2026-12-22,a8603d9,mda_top,sign-off --release,,,,,0,,,"SIGNOFF PASS with 31 checks on the rel14_trial build (runs/grade_133.rst)"
 rel14_trial_release_corr_eco,2026-12-22,a8603d9,mda_corr_eco,sign-off --release,,,,,0,,,"SIGNOFF PASS with 31 checks on the rel14_trial build (runs/grade_133.rst)"
+rel14_trial_release_top_eco,2026-12-22,a8603d9,mda_top_eco,sign-off --release,,,,,0,,,"SIGNOFF PASS with 32 checks on the rel14_trial build (runs/grade_133.rst)"
+rel14_trial_release_top_eco2,2026-12-22,a8603d9,mda_top_eco2,sign-off --release,,,,,0,,,"SIGNOFF PASS with 32 checks on the rel14_trial build (runs/grade_133.rst)"
