@@ -149,7 +149,9 @@ $(PARTITION_GDS):
 endif
 
 # Synthesis
-SYNTH_SOURCES = $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk
+# A top is mapped against its partitions' slow view, so the views count too
+SYNTH_SOURCES = $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk \
+  $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS)
 $(B)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_SOURCES),Design|Libraries|Synthesis)
 
