@@ -135,3 +135,21 @@ rel14_trial_release_top,2026-12-22,a8603d9,mda_top,sign-off --release,,,,,0,,,"S
 rel14_trial_release_corr_eco,2026-12-22,a8603d9,mda_corr_eco,sign-off --release,,,,,0,,,"SIGNOFF PASS with 31 checks on the rel14_trial build (runs/grade_133.rst)"
 rel14_trial_release_top_eco,2026-12-22,a8603d9,mda_top_eco,sign-off --release,,,,,0,,,"SIGNOFF PASS with 32 checks on the rel14_trial build (runs/grade_133.rst)"
 rel14_trial_release_top_eco2,2026-12-22,a8603d9,mda_top_eco2,sign-off --release,,,,,0,,,"SIGNOFF PASS with 32 checks on the rel14_trial build (runs/grade_133.rst)"
+release_1_4_corr,2026-12-22,d3606b4,mda_corr,sign-off,1.361,0.000,0.072,,0,254424,52.8,"SIGNOFF PASS, recorded, release 1.3's figures (runs/release_1_4.rst)"
+release_1_4_top,2026-12-22,d3606b4,mda_top,sign-off,1.186,0.000,0.073,,0,409017,53.4,"SIGNOFF PASS, recorded, extra DRC rules, release 1.3's figures (runs/release_1_4.rst)"
+release_1_4_corr_eco,2026-12-23,d3606b4,mda_corr_eco,sign-off,1.361,0.000,0.072,,0,254424,52.8,"SIGNOFF PASS, recorded (runs/release_1_4.rst)"
+release_1_4_top_eco,2026-12-23,d3606b4,mda_top_eco,sign-off,1.186,0.000,0.073,,0,409017,53.4,"SIGNOFF PASS, recorded, extra DRC rules (runs/release_1_4.rst)"
+release_1_4_top_eco2,2026-12-23,d3606b4,mda_top_eco2,sign-off,1.186,0.000,0.071,,0,409017,53.4,"SIGNOFF PASS, recorded, extra DRC rules; base check passes (runs/release_1_4.rst)"
+release_1_4_corr_133,2026-12-23,d3606b4,mda_corr_133,sign-off,0.306,0.000,0.093,,0,254943,52.9,"SIGNOFF PASS, recorded; the grade_133_d partition byte for byte (runs/release_1_4.rst)"
+release_1_4_top_133,2026-12-23,d3606b4,mda_top_133,sign-off,0.458,0.000,0.067,,0,409955,53.5,"SIGNOFF PASS, recorded, extra DRC rules; flat timing, budgets and footprint pass (runs/release_1_4.rst)"
+release_1_4,2026-12-22,d3606b4,all,make signoff,,,,,0,,,"every step passed, 9182 s on 8 threads (runs/release_1_4.rst)"
+release_1_4_release_corr,2026-12-22,d3606b4,mda_corr,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,"SIGNOFF PASS with 30 checks on the release_1_4 build (runs/release_1_4.rst)"
+release_1_4_release_top,2026-12-23,d3606b4,mda_top,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,"SIGNOFF PASS with 31 checks on the release_1_4 build (runs/release_1_4.rst)"
+release_1_4_release_corr_eco,2026-12-23,d3606b4,mda_corr_eco,sign-off --release,1.361,0.000,0.072,,0,254424,52.8,"SIGNOFF PASS with 31 checks on the release_1_4 build (runs/release_1_4.rst)"
+release_1_4_release_top_eco,2026-12-23,d3606b4,mda_top_eco,sign-off --release,1.186,0.000,0.073,,0,409017,53.4,"SIGNOFF PASS with 32 checks on the release_1_4 build (runs/release_1_4.rst)"
+release_1_4_release_top_eco2,2026-12-23,d3606b4,mda_top_eco2,sign-off --release,1.186,0.000,0.071,,0,409017,53.4,"SIGNOFF PASS with 32 checks on the release_1_4 build (runs/release_1_4.rst)"
+release_1_4_release_corr_133,2026-12-23,d3606b4,mda_corr_133,sign-off --release,0.306,0.000,0.093,,0,254943,52.9,"SIGNOFF PASS with 30 checks on the release_1_4 build (runs/release_1_4.rst)"
+release_1_4_release_top_133,2026-12-23,d3606b4,mda_top_133,sign-off --release,0.458,0.000,0.067,,0,409955,53.5,"SIGNOFF PASS with 31 checks on the release_1_4 build (runs/release_1_4.rst)"
+synth_stamp_check,2026-12-23,40c1fce,mda_top_133,synthesis (fresh clone),,,,,,,,"netlist byte for byte release_1_4's; a changed partition view now re-runs synthesis (runs/release_1_4.rst)"
+release_1_4_antenna_133,2026-12-23,d3606b4,mda_top_133,stricter antenna deck (by hand),,,,,0,,,"the grade's top GDS, 955 s, 0 items in 31 categories (runs/release_1_4.rst)"
+grade_133_d_antenna,2026-12-22,04ed8d9,mda_top_133,stricter antenna deck (by hand),,,,,0,,,"grade_133_d's top GDS, 1119 s, 0 items in 31 categories (runs/release_1_4.rst)"

@@ -53,20 +53,20 @@ mda_top,synth_cells,16963
 mda_top,timed_endpoints,24482
 mda_top,wire_length_um,1.74896e+06
 mda_top_133,bench_patch_cycles,5121
-mda_top_133,cell_area_um2,410557
+mda_top_133,cell_area_um2,409955
 mda_top_133,core_area_um2,3.69488e+06
 mda_top_133,die_area_um2,6.26889e+06
 mda_top_133,excepted_endpoints,534
 mda_top_133,exceptions,13
-mda_top_133,hold_slack_ns,0.038936
+mda_top_133,hold_slack_ns,0.067346
 mda_top_133,max_delays_ns,7.5
 mda_top_133,patch_time_ns,38407.5
 mda_top_133,period_ns,7.5
-mda_top_133,power_mw,84.8134
-mda_top_133,setup_slack_ns,0.446115
-mda_top_133,synth_cells,16968
+mda_top_133,power_mw,84.8527
+mda_top_133,setup_slack_ns,0.458168
+mda_top_133,synth_cells,16983
 mda_top_133,timed_endpoints,24489
-mda_top_133,wire_length_um,1.74118e+06
+mda_top_133,wire_length_um,1.76332e+06
 mda_top_eco,bench_patch_cycles,5121
 mda_top_eco,cell_area_um2,409017
 mda_top_eco,core_area_um2,3.69488e+06
