@@ -940,12 +940,14 @@ ports take half the shift period, 20 ns, where the partition keeps over
 Spares
 ~~~~~~
 
-The spare clusters are those of release 1.2, 19 in the partition and 34 at
-the top. The grade's top registers need 149 um of cover reach from 34 sites,
-and the farthest comes out at 145.0 um at placement. Its sites are held 3 um
+The spare clusters follow release 1.2's rules, at most 19 in the partition
+and 34 at the top. The grade's partition gets 16 and its top 34. The top's
+registers need 149 um of cover reach from 34 sites, and the farthest came
+out at 145.0 um at placement in the first build. Its sites are held 3 um
 inside the routed check's 150 um rather than 5 um, since legalization moved
-the released top's farthest register by 2.6 um. A 35th cluster would put
-the top's spare share at the 2% bound.
+the released top's farthest register by 2.6 um. In ``release_1_4`` the
+routed top's farthest register is 146.7 um from its cluster. A 35th cluster
+would put the top's spare share at the 2% bound.
 
 Late changes
 ------------

@@ -323,8 +323,12 @@ the 117.6 MHz levels:
 ``--release`` leaves the extra DRC rules out over 10,000 cells by the
 command's own rule; the grade's top judged them in its own run.
 
-Release 1.4's single ``make signoff`` from an empty build folder has not
-been run at 04ed8d9, so neither grade level is released; ``--release`` ran
-on the working build of ``grade_133_d``. Neither level's metal density was
+``--release`` ran here on the working build of ``grade_133_d``. Release
+1.4's single ``make signoff`` from an empty build folder then ran at d3606b4
+(``runs/release_1_4.rst``). Its partition is ``grade_133_d``'s byte for
+byte, but its top is not: ``grade_133_d``'s top netlist had been mapped
+against ``grade_133_a``'s partition view, which the synthesis stamp did not
+count, so the top figures of this record belong to that development build
+only. Neither level's metal density was
 checked, and the typical corner was only timed by the sign-off command. The
 review ran no layout or simulation of its own.
