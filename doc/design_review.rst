@@ -660,7 +660,7 @@ the typical corner. The cases below held on the first layouts.
        captures a bank's read (``SRAM_LEAD_READS``). It adds no cell and
        costs only the bank inputs' setup.
      - the CTS log's read register leads and the top's setup in
-       ``runs/grade_133.rst``
+       ``runs/grade_133.rst`` and ``runs/release_1_4.rst``
    * - G2
      - The plan said that the lead adds 0.3 ns to every SRAM input's hold.
        It is a fixed set of tree stages and shrinks at the fast corner,
@@ -676,7 +676,7 @@ the typical corner. The cases below held on the first layouts.
      - The record gives every SRAM input group's hold at the fast corner
        on sign-off's parasitics.
      - ``make sram-hold-mda_corr_133 sram-hold-mda_top_133``,
-       ``runs/grade_133.rst``
+       ``runs/grade_133.rst``, ``runs/release_1_4.rst``
    * - G4
      - Partition 0's ``b`` read bus arrived at 3.48 ns against its starting
        budget of 2.2 ns (``u_read_router.out_data[56]``, an ``sdfrbpq_1``
@@ -702,7 +702,8 @@ the typical corner. The cases below held on the first layouts.
      - moderate
      - Fixes at the top are kept free of cells (G1 adds none). The rebuild
        with the revised partition views came to 53.5%.
-     - the floorplan check in ``runs/grade_133.rst``
+     - the floorplan check in ``runs/grade_133.rst`` and
+       ``runs/release_1_4.rst`` (53.5%)
    * - G7
      - The plan said that the tree keeps release 1.3's latency. It rose
        from 1.339 to 1.469 ns in the partition and from 2.115 to 2.352 ns
