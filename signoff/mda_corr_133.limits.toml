@@ -33,3 +33,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "die_area_um2"
 max = 601100
+
+# Power at the workload, on the same run, corner and period as release 1.4
+# (13.23 mW, the lanes already gated): at least 9% less.
+[[goal]]
+figure = "power_mw"
+max = 12.0

@@ -89,3 +89,9 @@ max = 38784
 [[goal]]
 figure = "die_area_um2"
 max = 6300000
+
+# Power at the workload, on the same run, corner and period as release 1.4
+# (84.85 mW with one clock gate in the design): at least 10% less.
+[[goal]]
+figure = "power_mw"
+max = 76.3
