@@ -46,9 +46,11 @@ stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # changes, so that make's dates follow content.
 STAGE_HEADERS = Design|Libraries|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing
 config_sections = awk '/^\# ($(STAGE_HEADERS))$$/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' $(CONFIG)
+# A missing input fails the stamp rather than hashing as empty.
 define stamp
 	@mkdir -p $(@D)
-	@{ cat $(1) /dev/null; $(call config_sections,$(2)); } | sha256sum > $@.new
+	@for file in $(1); do test -r $$file || { echo "FAIL $(@F): no input $$file"; exit 1; }; done
+	@{ cat $(1) /dev/null && $(call config_sections,$(2)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -60,10 +62,22 @@ FORCE:
 .DEFAULT_GOAL := test
 CI_OUT = build/ci
 
-test: check-tools test-cases test-function test-eco test-eco2 test-techmap bench-unit ci-corr
+test: check-tools test-stamp test-cases test-function test-eco test-eco2 test-techmap bench-unit ci-corr
 	$(MAKE) --no-print-directory synth-mda_top B=$(CI_OUT)/mda_top CORR_VIEWS=none
 	signoff run signoff/mda_top.toml --early $(CI_OUT)/mda_top/synth.v -j $(THREADS) --out $(CI_OUT)/mda_top.early
 	@echo "CI passed"
+
+# The stage stamp must fail on an input that does not exist, and pass on one
+# that does
+.PHONY: test-stamp
+test-stamp:
+	if $(MAKE) --no-print-directory STAMP_PROBE=$(CI_OUT)/stamp/missing.v $(CI_OUT)/stamp/probe.hash; then \
+	  echo "FAIL the stage stamp hashed a missing file"; exit 1; fi
+	echo "the stage stamp failed on a missing input, as it must"
+	$(MAKE) --no-print-directory STAMP_PROBE=Makefile $(CI_OUT)/stamp/probe.hash
+
+$(CI_OUT)/stamp/probe.hash: FORCE
+	$(call stamp,$(STAMP_PROBE),Design)
 
 # The committed cases must be what their generator writes
 test-cases:
