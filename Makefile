@@ -169,9 +169,10 @@ SYNTH_SOURCES = $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/to
 $(B)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_SOURCES),Design|Libraries|Synthesis)
 
-# The 133 MHz grade is synthesized from the tree with both late changes
+# The 133 MHz grade is synthesized from the tree with both late changes and
+# its clock gating
 ifneq ($(filter %_133,$(LEVEL)),)
-$(B)/synth.hash: | $(ECO2_TREE)/stamp
+$(B)/synth.hash: | $(GATING_TREE)/stamp
 endif
 
 $(B)/synth.v: $(B)/synth.hash

@@ -113,3 +113,47 @@ header after each core reset is flagged there too.
 ``make eco2-tree`` builds ``build/eco2/tree`` from both patches, as
 ``eco-tree`` does for the first, and ``make test-eco2`` runs the function
 checks of ``signoff/mda_top_eco2.toml`` and the fit's unit bench on it.
+
+Clock gating of the 133 MHz grade
+---------------------------------
+
+``clock_gating.patch`` holds the grade's power change alone, on top of both
+released changes. It touches the RTL and nothing else, so the grade is
+judged by the released bench and cases, and the 117.6 MHz levels keep
+building from the frozen sources and the two released patches. A separate
+patch, rather than a tree of the grade's own, lets a reader see the change
+in one place and makes it fail loudly if either released change moves under
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/top/reg_file.sv``
+     - gates for the settings sets and ``pinv_loaded`` (``write``), for
+       ``pinv_active`` (commit at a fit start) and for the command and
+       ``xack_rdata`` (``request || exec``)
+   * - ``rtl/top/shift_fit.sv``
+     - one gate for the sums, divider, multiplier, operands, accumulator,
+       ``res_data`` and ``frames`` (``add_valid || state != Idle``)
+   * - ``rtl/top/pk_port.sv``
+     - a gate for the word registers (``pk_valid || in_valid || occupancy
+       != 0``)
+   * - ``rtl/top/request_queue.sv``, ``rtl/top/read_router.sv``
+     - a gate for each queue's entries (``push``)
+   * - ``rtl/corr/peak_finder.sv``
+     - a gate for the row values (``value_valid``) and one for the divide
+       stage, its divider and the peak word (``holding_q || stage_q !=
+       IDLE``)
+   * - ``rtl/corr/read_prefetch.sv``
+     - a gate for the prefetch entries (``in_valid``)
+   * - ``rtl/corr/lag_window.sv``
+     - a gate for the window bytes (``active_q``)
+   * - ``rtl/top/mda_top.sv``, ``rtl/corr/mda_corr.sv``
+     - ``scan_mode`` to every unit with a gate
+
+``make gating-tree`` builds ``build/gating/tree`` from all three patches, as
+``eco2-tree`` does, and fails if the gating patch names a file under
+``tb/``, ``tests/`` or ``model/``. The grade's design files
+(``designs/*_133.json``) point into that tree.

@@ -73,3 +73,33 @@ test-eco2: eco2-tree
 	  --out $(CI_OUT)/mda_top_eco2.function
 	$(MAKE) --no-print-directory -C $(ECO2_TREE) -f $(PROJECT_ROOT)/tools/sim.mk bench-unit \
 	  SIM_DIR=$(PROJECT_ROOT)/$(CI_OUT)/eco2_sim
+
+# The 133 MHz grade's clock gating, on top of both released changes. It
+# touches the RTL alone, so the grade keeps the released bench and cases.
+GATING_DIR = build/gating
+GATING_TREE = $(GATING_DIR)/tree
+GATING_PATCHES = $(ECO2_PATCHES) eco/clock_gating.patch
+
+.PHONY: gating-tree
+gating-tree: $(GATING_TREE)/stamp
+
+$(GATING_DIR)/tree.hash: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(ECO_SOURCES) $(GATING_PATCHES); cat $(GATING_PATCHES) $(ECO_SOURCES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+
+$(GATING_TREE)/stamp: $(GATING_DIR)/tree.hash
+	rm -rf $(GATING_TREE).new $@
+	mkdir -p $(GATING_TREE).new
+	cp --parents $(ECO_SOURCES) $(GATING_TREE).new/
+	rm -f $(GATING_DIR)/patch.log
+	for patch in $(GATING_PATCHES); do \
+	  (cd $(GATING_TREE).new && patch -p1 --forward --fuzz=0 --no-backup-if-mismatch < $(PROJECT_ROOT)/$$patch) \
+	    | tee -a $(PROJECT_ROOT)/$(GATING_DIR)/patch.log; \
+	done
+	! grep -E 'offset|fuzz|FAILED|reject|Skipping' $(GATING_DIR)/patch.log
+	! grep -E '^\+\+\+ b/(tb|tests|model)/' eco/clock_gating.patch
+	python3 $(GATING_TREE).new/tests/cases/gen_cases.py
+	rm -rf $(GATING_TREE)
+	mv $(GATING_TREE).new $(GATING_TREE)
+	cp $< $@
