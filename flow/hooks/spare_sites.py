@@ -67,6 +67,41 @@ def cover(registers, reach, anchor):
     return sites
 
 
+def swap_sites(registers, sites, anchor, rounds=200):
+    """Vertex substitution for the longest distance: the register farthest
+    from any site takes a site from the one whose loss costs least, while
+    that shortens the longest distance."""
+    import numpy
+    points = numpy.array([(x, y) for _, x, y, _ in registers])
+
+    def distances(chosen):
+        return numpy.hypot(points[:, None, 0] - points[None, chosen, 0], points[:, None, 1] - points[None, chosen, 1])
+
+    sites = list(sites)
+    table = distances(sites)
+    for _ in range(rounds):
+        nearest = table.min(axis=1)
+        farthest = float(nearest.max())
+        worst = int(nearest.argmax())
+        near = numpy.flatnonzero(numpy.hypot(*(points - points[worst]).T) < farthest)
+        kept = [numpy.delete(table, slot, axis=1).min(axis=1) for slot in range(len(sites))]
+        best = None
+        for candidate in near:
+            added = numpy.hypot(*(points - points[candidate]).T)
+            for slot, site in enumerate(sites):
+                if site == anchor:
+                    continue
+                length = float(numpy.minimum(kept[slot], added).max())
+                if length < farthest - 1e-6 and (best is None or length < best[0]):
+                    best = (length, slot, int(candidate))
+        if best is None:
+            break
+        _, slot, candidate = best
+        sites[slot] = candidate
+        table[:, slot] = numpy.hypot(*(points - points[candidate]).T)
+    return sites
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--registers", required=True, help="name, x and y in um, clock net: one register a line")
@@ -75,6 +110,7 @@ def main():
     parser.add_argument("--step", type=float, default=0.5)
     parser.add_argument("--limit", type=float, help="farthest register allowed after the sites are chosen, um")
     parser.add_argument("--anchor", action="append", default=[], help="pattern of the registers of the first site")
+    parser.add_argument("--swap", action="store_true", help="improve the cover by exchanging sites")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -96,6 +132,9 @@ def main():
     while len(sites) > args.max_sites:
         reach += args.step
         sites = cover(registers, reach, anchor)
+
+    if args.swap:
+        sites = swap_sites(registers, sites, anchor)
 
     # Each site then moves to the register that its own registers lie closest
     # around, while that shortens the longest distance of all

@@ -52,6 +52,9 @@ if {[info exists ::env(SPARE_ANCHORS)]} {
     lappend anchors --anchor $pattern
   }
 }
+if {[info exists ::env(SPARE_SWAP)] && $::env(SPARE_SWAP)} {
+  lappend anchors --swap
+}
 puts [exec python3 $::env(PROJECT_ROOT)/flow/hooks/spare_sites.py --registers $::env(REPORTS_DIR)/spare_registers.txt \
   --reach $::env(SPARE_REACH) --max-sites $::env(SPARE_MAX_CLUSTERS) --limit $::env(SPARE_REACH_LIMIT) {*}$anchors \
   --out $::env(REPORTS_DIR)/spare_sites.txt]

@@ -74,10 +74,14 @@ export SPARE_REACH = 130
 export SPARE_CLOCK = clk
 # Sites at placement are held 3 um inside the routed check's 150 um, for
 # the drift of legalization, which was 2.6 um at the released top (142.5 um
-# placed, 145.1 routed). With 5 um, as there, the grade's registers need a
-# 35th cluster, which would put the spare share at the 2% bound.
+# placed, 145.1 routed). With the grade's clock gates the registers place
+# differently, and 34 sites leave one 149.8 um away however the greedy
+# cover's reach is chosen. A 35th cluster, with sites exchanged while that
+# shortens the longest distance, brings it to 146.1 um. The share is then
+# about 1.97%, inside the 2% bound by about 6 cells.
 export SPARE_REACH_LIMIT = 147
-export SPARE_MAX_CLUSTERS = 34
+export SPARE_MAX_CLUSTERS = 35
+export SPARE_SWAP = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/check_design.tcl
 
 # Clock tree
