@@ -949,6 +949,323 @@ the released top's farthest register by 2.6 um. In ``release_1_4`` the
 routed top's farthest register is 146.7 um from its cluster. A 35th cluster
 would put the top's spare share at the 2% bound.
 
+Power
+-----
+
+Release 1.4's grade draws 84.85 mW at the top and 13.23 mW in each partition
+on the ``workload`` run (5,121 cycles a patch, 402.1 us at 7.5 ns, typical
+corner, run ``release_1_4``). The top's figure counts each partition at its
+own run's power, so the top's own share is 84.85 - 4 x 13.23 = 31.94 mW.
+Release 1.5 cuts both by gating the clocks of register groups that load in
+a small share of that run. Its goals are at most 12.0 mW in the partition,
+at most 76.3 mW at the top and at most 27.1 mW for the top's own share,
+on the same run, corner and period.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are sign-off's, and the split by class and unit comes
+from ``power/instances.tsv`` and the final netlist
+(``scripts/power_breakdown.py``). A cell counts as clock tree when it
+buffers the clock between the port and a clock pin, and as an enable
+multiplexer when it sits in a register's hold loop.
+
+.. list-table:: Release 1.4's grade by class, mW
+   :header-rows: 1
+
+   * - Class
+     - ``mda_corr_133``
+     - ``mda_top_133`` (own)
+   * - Flops
+     - 9.33
+     - 20.83
+   * - Clock tree
+     - 3.57
+     - 8.13
+   * - Clock gates
+     - 0.005
+     - 0
+   * - Enable multiplexers
+     - 0.02
+     - 0.09
+   * - Other logic
+     - 0.30
+     - 1.19
+   * - SRAMs
+     - 0.004
+     - 1.70
+   * - Total
+     - 13.23
+     - 31.94
+
+Flops and the clock tree are nine tenths of both levels, and almost all of
+a flop's power is its clock pin, whether it loads or not. The pseudo-inverse
+registers of the register file show it best: 768 flops that load once a
+frame draw 4.3 mW, 5.6 uW each at 133 MHz. In the partition a flop of the
+peak finder, idle for 99.8% of the run, draws 5.0 uW. Combinational logic
+is 0.3 and 1.2 mW, so operand isolation has little to win. The SRAMs'
+Liberty gives no energy to a clock edge with the enable low, and their
+enables are already per access.
+
+.. list-table:: Release 1.4's top by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Power
+   * - Clock tree
+     - 
+     - 8.13
+   * - ``u_reg_file``
+     - 882
+     - 4.93
+   * - ``u_shift_fit``
+     - 708
+     - 3.81
+   * - ``u_read_router``
+     - 648
+     - 3.47
+   * - ``u_detector``
+     - 381
+     - 2.43
+   * - ``u_pair_scheduler``
+     - 300
+     - 1.63
+   * - ``u_ingest``
+     - 214
+     - 1.41
+   * - Banks with their SRAMs, arbiters, writer
+     - 475
+     - 4.49
+   * - Other
+     - 153
+     - 1.64
+
+In the partition the lanes draw 2.72 mW behind their gate, the peak finder
+2.26 mW, the window 1.28 mW, each reader 0.83 mW and the port registers
+0.54 mW, with 3.57 mW of clock tree.
+
+Load share of the register groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/register_duty.py`` elaborates the RTL, counts for every register
+group the clock edges at which its enable is true on the ``workload`` run
+at 7.5 ns, and writes ``runs/register_duty_rel14.tsv`` (1,017 groups,
+11,783 flop bits, release 1.4's tree). The groups that matter here are
+below, with one partition's share. Shares near 100% mark registers that
+load on every edge today.
+
+.. list-table:: Register groups, load share on the workload
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits
+     - Enable
+     - Share
+   * - ``u_reg_file``
+     - ``pinv_loaded``, ``set_a``, ``set_b`` and their flags
+     - 419
+     - register write
+     - 0.05%
+   * - ``u_reg_file``
+     - ``pinv_active``
+     - 384
+     - commit at a fit start
+     - 0.002%
+   * - ``u_reg_file``
+     - ``cmd_*``, ``xack_rdata``
+     - 70
+     - request, execute
+     - 1.35%
+   * - ``u_shift_fit``
+     - pair sums and counts, divider, multiplier, operands, accumulator,
+       ``res_data``, ``frames``
+     - 411
+     - peak word added, fit running
+     - 0.01 to 0.6%, operands and products every edge
+   * - ``u_shift_fit``
+     - ``in_word``, ``entry0``, ``entry1`` of the four peak ports
+     - 232
+     - every edge, buffer load
+     - 100%, 0.01%
+   * - ``u_read_router``
+     - request queue entries
+     - 256
+     - push
+     - 15.2%
+   * - ``u_read_router``
+     - ``out_data``
+     - 256
+     - return valid
+     - 15.2%
+   * - ``u_read_router``
+     - ``stream_addr``
+     - 64
+     - every edge
+     - 100%
+   * - ``u_bank0`` to ``u_bank7``
+     - ``rd_data``
+     - 256
+     - every edge
+     - 100%
+   * - ``u_pair_scheduler``
+     - ``pt_cfg`` and the other port registers
+     - 300
+     - mixed
+     - 22.5%
+   * - ``u_detector``, ``u_ingest``
+     - datapath
+     - 603
+     - sample accepted
+     - 62%, 83%
+   * - ``u_peak`` (partition)
+     - row values
+     - 135
+     - scan value valid
+     - 0.2 to 1.0%
+   * - ``u_peak`` (partition)
+     - divide stage, divider, peak word
+     - 310
+     - peak held to word loaded
+     - 0.01 to 0.16%
+   * - ``u_read_a``, ``u_read_b`` (partition)
+     - prefetch entries
+     - 2 x 128
+     - word in the input register
+     - 15.3%, 15.0%
+   * - ``u_window`` (partition)
+     - window bytes
+     - 152
+     - fill or shift step
+     - 61%
+   * - partition ports
+     - ``rd_a_data_q``, ``rd_b_data_q``
+     - 64
+     - every edge
+     - 100%
+
+The workload is ingest-bound, so the ingest, the detector and the lanes are
+busy through it, while the settings, the pseudo-inverse, the fit, the peak
+finder and the peak ports wait for a frame end or a register access.
+
+Plan
+~~~~
+
+A gate is the ``clock_gate`` wrapper around the kit's scan-enabled gate,
+one for each group, with one enable made of registers of the same clock.
+Every register behind it keeps its own load condition, so a later
+metal-only change can still give one register its own, and the gate only
+stops the edges at which none of its registers loads. Each gate is forced
+on by ``scan_mode`` through its test enable, as the lanes' gate is. The
+saving below counts 5.6 uW a flop at the top and 5.0 uW in the partition
+for each edge that the gate stops, and about 1 uW more for the leaf of the
+tree behind it. A gate costs 30.8 um2 and about 5 uW.
+
+.. list-table:: Clock gates of release 1.5
+   :header-rows: 1
+
+   * - Gate
+     - Group
+     - Bits
+     - Enable
+     - Saving, mW
+   * - ``u_reg_file.u_write_gate``
+     - settings sets and flags, ``pinv_loaded``
+     - 419
+     - ``write``
+     - 2.8
+   * - ``u_reg_file.u_commit_gate``
+     - ``pinv_active``
+     - 384
+     - ``fit_start && commit_pending``
+     - 2.6
+   * - ``u_reg_file.u_access_gate``
+     - command, ``xack_rdata``
+     - 70
+     - ``request || exec``
+     - 0.5
+   * - ``u_shift_fit.u_fit_gate``
+     - sums, divider, multiplier, operands, accumulator, ``res_data``,
+       ``frames``
+     - 411
+     - ``add_valid || state != Idle``
+     - 2.6
+   * - ``u_pk_port.u_word_gate`` (4)
+     - ``in_word``, ``entry0``, ``entry1``
+     - 4 x 58
+     - ``pk_valid || in_valid || occupancy != 0``
+     - 1.5
+   * - ``u_queue.u_entry_gate`` (8)
+     - queue entries
+     - 8 x 32
+     - ``push``
+     - 1.4
+   * - ``u_peak.u_value_gate``
+     - row values
+     - 135
+     - ``value_valid``
+     - 0.8
+   * - ``u_peak.u_divide_gate``
+     - divide stage, divider, peak word
+     - 310
+     - ``holding_q || stage_q != IDLE``
+     - 1.8
+   * - ``u_read_a/b.u_entry_gate`` (2)
+     - prefetch entries
+     - 2 x 128
+     - ``in_valid``
+     - 1.3
+   * - ``u_window.u_window_gate``
+     - window bytes
+     - 152
+     - ``active_q``
+     - 0.3
+
+The top's gates save about 11.4 mW, for an own share of about 20.5 mW
+against the goal of 27.1 mW. The partition's save about 4.3 mW, for about
+8.9 mW against 12.0 mW, and the top then comes to about 56 mW against
+76.3 mW. The registers that loaded on every edge (the fit's operands and
+products, ``in_word``) now load on every gated edge, which the function
+allows because nothing reads them between a fit's end and the next word.
+The 21 new gates add about 650 um2, under 0.2% of either level, inside both
+ends of the utilization window, and they move no flop in or out of a chain.
+
+Some levers are left out on purpose.
+
+* ``u_read_router.out_data`` (256 bits, 15%) and ``u_pair_scheduler.pt_cfg``
+  launch the partition's two thinnest early budgets (``rd_a_data`` +0.046 ns
+  and ``pt_cfg`` +0.034 ns at the fast corner), and ``out_data[197]`` holds
+  the top's worst hold (+0.067 ns). A gate would move their launch earlier,
+  which the top's hold repair would pass while the budget check failed. The
+  saving would be about 1.2 mW, which the goals do not need.
+* The banks' ``rd_data`` (256 bits) and the partition's ``rd_a_data_q`` and
+  ``rd_b_data_q`` load on every edge and would need a read strobe as their
+  enable. The banks' register launches the long hop across the die, and the
+  partition's capture registers would take the strobe from a port, the
+  tightest place for a gate's enable. About 1.3 mW is left here.
+* ``stream_addr`` (64 bits) would take its enable from the partitions'
+  request ports, for about 0.3 mW.
+* The detector and the ingest are busy for 62% and 83% of the run, and the
+  window's gate already stops its idle edges. The lanes keep their gate.
+* The SRAM clocks gain nothing from a gate, and operand isolation has at
+  most the 1.5 mW of combinational power to work on.
+* Spare flops stay on the ungated ``clk``.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+A gate's enable must settle a tree's depth before the edge at its flops,
+since the gate sits above its group's leaves. Every enable is a register of
+the same clock or a short function of registers, and none comes straight
+from a top port. The two that cross a boundary are ``pk_valid`` at the
+peak ports (the partition's output register) and the scan value valid,
+which stays inside the partition. The tree builder balances the gated
+branches against the ungated ones, so the gated flops keep the hold and
+scan hops of a plain leaf, and the latch of the gate holds its enable while
+the clock is high. The partition's budgets are checked again against flat
+arrivals with the new tree (``make check-budgets-133``).
+
 Late changes
 ------------
 
