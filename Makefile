@@ -62,7 +62,7 @@ FORCE:
 .DEFAULT_GOAL := test
 CI_OUT = build/ci
 
-test: check-tools test-stamp test-cases test-function test-eco test-eco2 test-techmap bench-unit ci-corr
+test: check-tools test-stamp test-cases test-function test-eco test-eco2 test-gating test-techmap bench-unit ci-corr
 	$(MAKE) --no-print-directory synth-mda_top B=$(CI_OUT)/mda_top CORR_VIEWS=none
 	signoff run signoff/mda_top.toml --early $(CI_OUT)/mda_top/synth.v -j $(THREADS) --out $(CI_OUT)/mda_top.early
 	@echo "CI passed"
@@ -78,6 +78,13 @@ test-stamp:
 
 $(CI_OUT)/stamp/probe.hash: FORCE
 	$(call stamp,$(STAMP_PROBE),Design)
+
+# The grade's clock gates: each enable held open and held shut must show in
+# the bench or in the gate's edge count on the workload
+.PHONY: test-gating
+test-gating: gating-tree
+	python3 scripts/gate_mutants.py $(GATING_TREE) --build $(CI_OUT)/gate_mutants --jobs 3 \
+	  --rst $(CI_OUT)/gate_mutants.rst
 
 # The committed cases must be what their generator writes
 test-cases:
