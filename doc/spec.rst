@@ -941,13 +941,21 @@ Spares
 ~~~~~~
 
 The spare clusters follow release 1.2's rules, at most 19 in the partition
-and 34 at the top. The grade's partition gets 16 and its top 34. The top's
-registers need 149 um of cover reach from 34 sites, and the farthest came
-out at 145.0 um at placement in the first build. Its sites are held 3 um
-inside the routed check's 150 um rather than 5 um, since legalization moved
-the released top's farthest register by 2.6 um. In ``release_1_4`` the
-routed top's farthest register is 146.7 um from its cluster. A 35th cluster
-would put the top's spare share at the 2% bound.
+and, in release 1.4, 34 at the top. Release 1.4's partition got 16 and its
+top 34. The top's registers needed 149 um of cover reach from 34 sites, and
+the farthest came out at 145.0 um at placement in the first build. Its
+sites are held 3 um inside the routed check's 150 um rather than 5 um,
+since legalization moved the released top's farthest register by 2.6 um.
+In ``release_1_4`` the routed top's farthest register is 146.7 um from its
+cluster.
+
+With the clock gates of release 1.5 the top's registers place differently,
+and 34 sites leave one 149.8 um away whatever reach the greedy cover
+starts from. The top therefore gets a 35th cluster, and its sites are then
+exchanged one at a time while that shortens the longest distance
+(``SPARE_SWAP``), which brings the farthest register to 146.1 um at
+placement. The spare share is 1.95%, inside the 2% bound. The partition
+gets 17 clusters.
 
 Power
 -----
@@ -1184,7 +1192,7 @@ tree behind it. A gate costs 30.8 um2 and about 5 uW.
      - command, ``xack_rdata``
      - 70
      - ``request || exec``
-     - 0.5
+     - 0.4
    * - ``u_shift_fit.u_fit_gate``
      - sums, divider, multiplier, operands, accumulator, ``res_data``,
        ``frames``
@@ -1222,14 +1230,18 @@ tree behind it. A gate costs 30.8 um2 and about 5 uW.
      - ``active_q``
      - 0.3
 
-The top's gates save about 11.4 mW, for an own share of about 20.5 mW
+The top's gates save about 11.3 mW, for an own share of about 20.6 mW
 against the goal of 27.1 mW. The partition's save about 4.3 mW, for about
 8.9 mW against 12.0 mW, and the top then comes to about 56 mW against
 76.3 mW. The registers that loaded on every edge (the fit's operands and
 products, ``in_word``) now load on every gated edge, which the function
 allows because nothing reads them between a fit's end and the next word.
-The 21 new gates add about 650 um2, under 0.2% of either level, inside both
-ends of the utilization window, and they move no flop in or out of a chain.
+The 21 new gates add about 650 um2 themselves, and they move no flop in or
+out of a chain. The tree adds more, since each gate drives leaves of its
+own that an ungated group would share with its neighbours. In the first
+build the top's cells grew by 2,937 um2 to 53.9% of the core (137 more tree
+buffers, 32 more hold cells and a 35th spare cluster), 627 um2 under the
+window's top, and the partition's stayed at 52.9%.
 
 Some levers are left out on purpose.
 
@@ -1250,7 +1262,8 @@ Some levers are left out on purpose.
   window's gate already stops its idle edges. The lanes keep their gate.
 * The SRAM clocks gain nothing from a gate, and operand isolation has at
   most the 1.5 mW of combinational power to work on.
-* Spare flops stay on the ungated ``clk``.
+* Spare flops stay on an ungated clock, ``clk`` or ``rp_clk`` as their
+  site's register (section Spare cells), never behind a gate.
 
 Timing of the gates
 ~~~~~~~~~~~~~~~~~~~
