@@ -718,3 +718,104 @@ the typical corner. The cases below held on the first layouts.
      - minor
      - Reworded: the period alone does not change them, the layout does.
      - ``doc/spec.rst``, section Partition budgets
+
+Review of the grade's clock gating
+----------------------------------
+
+The power plan of release 1.5 (``doc/spec.rst``, section Power) was reviewed
+by a reviewer with no part in it, who had the job's requirements, the plan,
+the measured breakdown, the patch and the first routed levels of the grade
+with their gates. The review ran the bench on the gated RTL at 7.5 ns, a
+cycle-by-cycle comparison of the output ports of the gated tree and release
+1.4's tree on seven bench runs and three cases of its own (a core reset
+3,000 cycles into a patch, two port resets between patches, and a new
+pseudo-inverse committed in mid-traffic), static timing of the gates'
+enables on the top's routed database, the scan shift, reset and four-state
+runs on both netlists, and netlist checks of the gates' test enables and
+the spare flops' clocks. Capture with the gates forced on, the latch state
+at reset release and the completeness of the load conditions were reasoned
+from the RTL. The cases below held on the first layouts.
+
+- **Enable setup at the gate, slow corner.** The worst gate is
+  ``u_reg_file.u_commit_gate`` at +2.738 ns, its clock 1.10 ns ahead of its
+  flops. The peak ports' gates, whose enable comes from the partitions'
+  ``pk_valid``, keep +4.288 to +5.416 ns, and the partition's worst is
+  ``u_peak.u_divide_gate`` at +5.175 ns. Hold at the gates' enables is
+  +0.304 ns or more at the fast corner.
+- **Resets, settings swap, register writes and commit.** The port traces
+  of the gated and ungated trees are identical on every run, including the
+  three cases above. Every enable is made of registers that reset to 0.
+- **Bench runs.** ``workload``, ``throttle``, ``void``, ``drops``,
+  ``backpressure``, ``regport`` and ``ends`` pass, and every gate opens in
+  ``workload``.
+- **Scan.** All 16 gates at the top and 6 in the partition take
+  ``scan_mode`` at their test enable. Shift and reset pass on all 25
+  chains, and fail on 6 chains with one test enable tied low.
+- **Spare flops.** None is behind a gate.
+- **Power.** The same test, plusargs, period and corner as release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's cells grew by 2,937 um2 to 53.9% of the core, 627 um2 under
+       the window's top, against the plan's 650 um2 for the gates. The rest
+       is 137 more tree buffers for the gated branches, 32 more hold cells
+       and the 35th spare cluster.
+     - moderate
+     - The plan counts the tree behind each gate and gives the margin left
+       at both ends of the window.
+     - ``make check-final-mda_top_133``, ``runs/release_1_5.rst``
+   * - P2
+     - The top's farthest register lies 149.9 um from its cluster on the
+       routed layout (``u_read_router.out_data[241]``, ``spare_06``), 0.1 um
+       inside the rule, while placement gave 146.1 um. The specification
+       still gave 34 and 16 clusters.
+     - moderate
+     - The spare note gives 35 and 17 clusters and the 1.95% share. The
+       cover with site exchanges gets no closer than 146.1 um at placement
+       with 35 sites, and a 36th cluster would put the share over 2%. The 0.1 um stands as a
+       listed thin margin, and a metal-only change moves no register.
+     - ``make check-spares-mda_top_133``, ``doc/spec.rst``, section Spares
+   * - P3
+     - The partition's clock arrival at the fast corner moved by +0.042 ns,
+       more than ``pt_cfg``'s +0.034 ns to its early budget in release 1.4.
+     - moderate
+     - Flat timing and the budget check run on the gated grade. ``pt_cfg``
+       keeps +0.065 ns and ``rd_a_data`` +0.068 ns; the tightest early
+       arrival is ``rd_a_valid`` at +0.046 ns. The budgets stay as they were.
+     - ``make flat-timing-133 check-budgets-133``
+   * - P4
+     - The partition's worst hold fell from +0.093 to +0.070 ns, at the head
+       of a chain on a gated flop (``scan_in[2]`` into
+       ``u_window.window_q[11][4]``).
+     - minor
+     - Recorded as a thin margin.
+     - sign-off's hold at the fast corner, ``runs/release_1_5.rst``
+   * - P5
+     - A gate held open changes no output, so the bench cannot catch it, and
+       sign-off's mutant check classes one such mutant equivalent.
+     - minor
+     - Every gate's enable is held open and held shut on the grade's tree.
+       The shut ones fail the bench, and the open ones raise the gate's
+       edge count on the workload above the unmutated run's.
+     - ``make test-gating``, ``runs/gate_mutants.rst``
+   * - P6
+     - The access gate opens on 2.69% of the workload's edges, not 1.35%,
+       since ``request || exec`` is two edges an access.
+     - minor
+     - The gate table gives 0.4 mW for it.
+     - ``runs/gate_mutants.rst``, ``doc/spec.rst``, section Plan
+   * - P7
+     - The requirements say spare flops stay on ``clk``, and
+       ``spare_08_flop`` sits on ``rp_clk``.
+     - minor
+     - The specification states the rule once: a spare flop takes the
+       ungated clock of its site's register, never a gated one.
+     - ``doc/spec.rst``, sections Spare cells and Plan
