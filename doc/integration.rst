@@ -494,6 +494,12 @@ What differs between the grades:
    * - File names of the views
      - ``mda_top.lef``, ``mda_top_slow.lib`` and so on
      - ``mda_top_133.lef``, ``mda_top_133_slow.lib`` and so on
+   * - Clock gates
+     - one in each partition, on the lag lanes
+     - 6 in each partition and 16 in the top's own logic (release 1.5)
+   * - Power at the workload, typical corner
+     - 74.5 mW, 11.6 mW a partition
+     - 54.0 mW, 8.4 mW a partition (release 1.5)
 
 The look input keeps 3.4 ns, the results 4.25 ns and the register port
 9 ns each way, and ``rp_clk`` stays at 20 ns. The grade's layout, GDS and
@@ -501,6 +507,14 @@ views keep the cell names ``mda_top`` and ``mda_corr``, because the
 benches, the patches and the chip's netlist name those modules. Two
 libraries with the same cell name must not be read together, so a chip
 flow reads the views of one grade only.
+
+Release 1.5 gates the clocks of the grade's idle register groups
+(``spec.rst``, section Power). Nothing changes at the ports, and every gate
+is forced on while ``scan_mode`` is 1, as the lanes' gate always was, so
+the test program is the same. The gates sit inside the levels, so the
+views and the clock pins are those of any other build, and the top's tree
+balances the gated branches like the rest. The figures above count each
+partition at its own run's power on the same workload.
 
 The SRAMs' clocks lead their registers by 0.8 ns in the grade, where the
 117.6 MHz levels have 0.5 ns, and the top's tree also counts the lead from

@@ -159,7 +159,10 @@ The partitions of builds b to d changed that view but not the stamp, so
 ``grade_133_d`` laid out a netlist of 16,968 cells mapped against a
 partition of the first build. From an empty folder the top is mapped against the final
 partition: 16,983 cells, and a layout whose figures differ from those in
-``runs/grade_133.rst``:
+``runs/grade_133.rst``. These two counts are sign-off's ``synth_cells``,
+every cell of the synthesized netlist; the table above gives its
+``logic_cells``, the same netlist without buffers and ties (15,956 in this
+run).
 
 .. list-table::
    :header-rows: 1
