@@ -153,3 +153,7 @@ release_1_4_release_top_133,2026-12-23,d3606b4,mda_top_133,sign-off --release,0.
 synth_stamp_check,2026-12-23,40c1fce,mda_top_133,synthesis (fresh clone),,,,,,,,"netlist byte for byte release_1_4's; a changed partition view now re-runs synthesis (runs/release_1_4.rst)"
 release_1_4_antenna_133,2026-12-23,d3606b4,mda_top_133,stricter antenna deck (by hand),,,,,0,,,"the grade's top GDS, 955 s, 0 items in 31 categories (runs/release_1_4.rst)"
 grade_133_d_antenna,2026-12-22,04ed8d9,mda_top_133,stricter antenna deck (by hand),,,,,0,,,"grade_133_d's top GDS, 1119 s, 0 items in 31 categories (runs/release_1_4.rst)"
+power15_corr,2026-12-23,a6a0692,mda_corr_133,sign-off (development build),0.577,0.000,0.070,,0,254989,52.9,"first build with the clock gates: 8.44 mW against 13.23 mW; every check passes but record, which the run did not write (runs/release_1_5.rst)"
+power15_top_place_1,2026-12-23,a6a0692,mda_top_133,global placement (failed spare check),,,,,,,,"with the gates 34 spare sites leave a register 149.8 um away, over the flow's 147 um; a 35th cluster and site exchanges follow (runs/release_1_5.rst)"
+power15_top,2026-12-23,981765a,mda_top_133,sign-off (development build),0.399,0.000,0.085,,0,412892,53.9,"54.02 mW, own share 20.26 mW; spare reach 149.9 um; every check passes but record and levels, which follow from the runs not recording (runs/release_1_5.rst)"
+gate_mutants_15,2026-12-23,fc6f1c5,mda_top_133,gate enable mutants (by hand),,,,,,,,"11 gate sites held open and shut on the grade's tree: 22 of 22 caught, 561 s (runs/gate_mutants.rst)"
