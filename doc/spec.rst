@@ -1006,6 +1006,12 @@ multiplexer when it sits in a register's hold loop.
      - 13.23
      - 31.94
 
+Sign-off's own split of the same runs, in mW, is internal 10.95 and 26.04,
+switching 2.27 and 5.90, leakage 0.003 and 0.007, clock 3.57 and 8.13,
+sequential 9.33 and 20.83, combinational 0.32 and 1.27, and macros 0.004
+and 54.61 (the partition, then the top with its four partitions and eight
+banks).
+
 Flops and the clock tree are nine tenths of both levels, and almost all of
 a flop's power is its clock pin, whether it loads or not. The pseudo-inverse
 registers of the register file show it best: 768 flops that load once a
@@ -1278,6 +1284,14 @@ branches against the ungated ones, so the gated flops keep the hold and
 scan hops of a plain leaf, and the latch of the gate holds its enable while
 the clock is high. The partition's budgets are checked again against flat
 arrivals with the new tree (``make check-budgets-133``).
+
+With the gates the partition's tree reaches its registers 0.038 ns later
+at the slow corner (1.448 ns) and 0.042 ns later at the fast corner, and
+its skew is 0.087 ns. The budgets at 7.5 ns stay as section Partition
+budgets gives them, since every flat arrival of the first gated build
+keeps its margin: ``pt_cfg`` +0.065 ns and ``rd_a_data`` +0.068 ns early
+(+0.034 and +0.046 ns in release 1.4, before the gates), ``rd_a_valid``
++0.046 ns early, and ``rst_n`` +0.355 ns and ``scan_out`` +0.341 ns late.
 
 Late changes
 ------------
