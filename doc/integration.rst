@@ -514,7 +514,11 @@ is forced on while ``scan_mode`` is 1, as the lanes' gate always was, so
 the test program is the same. The gates sit inside the levels, so the
 views and the clock pins are those of any other build, and the top's tree
 balances the gated branches like the rest. The figures above count each
-partition at its own run's power on the same workload.
+partition at its own run's power on the same workload. The gates add a
+level to the top's tree, so its clock latency at the slow corner rose from
+2.11 to 2.55 ns and the top view's mean clock to output from 2.68 to
+3.03 ns (1.94 and 1.30 ns at the typical and fast corners); every output
+still meets its budget at the top's sign-off.
 
 The SRAMs' clocks lead their registers by 0.8 ns in the grade, where the
 117.6 MHz levels have 0.5 ns, and the top's tree also counts the lead from

@@ -1249,6 +1249,11 @@ build the top's cells grew by 2,937 um2 to 53.9% of the core (137 more tree
 buffers, 32 more hold cells and a 35th spare cluster), 627 um2 under the
 window's top, and the partition's stayed at 52.9%.
 
+Release 1.5 measured 8.44 mW in the partition, 54.02 mW at the top and
+20.26 mW for the top's own share (``runs/release_1_5.rst``), below these
+estimates, since the gates stopped more of the tree than the 1 uW a flop
+counted here.
+
 Some levers are left out on purpose.
 
 * ``u_read_router.out_data`` (256 bits, 15%) and ``u_pair_scheduler.pt_cfg``

@@ -157,3 +157,7 @@ power15_corr,2026-12-23,a6a0692,mda_corr_133,sign-off (development build),0.577,
 power15_top_place_1,2026-12-23,a6a0692,mda_top_133,global placement (failed spare check),,,,,,,,"with the gates 34 spare sites leave a register 149.8 um away, over the flow's 147 um; a 35th cluster and site exchanges follow (runs/release_1_5.rst)"
 power15_top,2026-12-23,981765a,mda_top_133,sign-off (development build),0.399,0.000,0.085,,0,412892,53.9,"54.02 mW, own share 20.26 mW; spare reach 149.9 um; every check passes but record and levels, which follow from the runs not recording (runs/release_1_5.rst)"
 gate_mutants_15,2026-12-23,fc6f1c5,mda_top_133,gate enable mutants (by hand),,,,,,,,"11 gate sites held open and shut on the grade's tree: 22 of 22 caught, 561 s (runs/gate_mutants.rst)"
+release_1_5,2026-12-23,83af523,all,make signoff (fresh clone),,,,,0,,,"every step passed, 11474 s; SIGNOFF PASS at all seven levels, the grade with its power goals: partition 8.44 mW, top 54.02 mW, top's own share 20.26 mW (runs/release_1_5.rst)"
+release_1_5_corr_133,2026-12-23,83af523,mda_corr_133,sign-off,0.577,0.000,0.070,,0,254989,52.9,"SIGNOFF PASS with 29 checks, 8.44 mW; layout byte for byte power15_corr's (runs/release_1_5.rst)"
+release_1_5_top_133,2026-12-23,83af523,mda_top_133,sign-off,0.399,0.000,0.085,,0,412892,53.9,"SIGNOFF PASS with 30 checks, extra DRC rules included, 54.02 mW; layout byte for byte power15_top's (runs/release_1_5.rst)"
+release_1_5_release_corr_133,2026-12-23,83af523,mda_corr_133,sign-off --release,0.577,0.000,0.070,,0,254989,52.9,"SIGNOFF PASS with 30 checks on the release_1_5 build (runs/release_1_5.rst)"

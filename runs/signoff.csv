@@ -13,18 +13,18 @@ mda_corr,synth_cells,13358
 mda_corr,timed_endpoints,14209
 mda_corr,wire_length_um,552799
 mda_corr_133,bench_patch_cycles,5121
-mda_corr_133,cell_area_um2,254943
+mda_corr_133,cell_area_um2,254989
 mda_corr_133,core_area_um2,570984
 mda_corr_133,die_area_um2,597794
 mda_corr_133,excepted_endpoints,0
 mda_corr_133,exceptions,3
-mda_corr_133,hold_slack_ns,0.093494
+mda_corr_133,hold_slack_ns,0.069893
 mda_corr_133,period_ns,7.5
-mda_corr_133,power_mw,13.2273
-mda_corr_133,setup_slack_ns,0.30564
-mda_corr_133,synth_cells,13395
-mda_corr_133,timed_endpoints,14209
-mda_corr_133,wire_length_um,549481
+mda_corr_133,power_mw,8.43765
+mda_corr_133,setup_slack_ns,0.576716
+mda_corr_133,synth_cells,13450
+mda_corr_133,timed_endpoints,14219
+mda_corr_133,wire_length_um,563012
 mda_corr_eco,bench_patch_cycles,5121
 mda_corr_eco,cell_area_um2,254424
 mda_corr_eco,core_area_um2,570984
@@ -53,20 +53,20 @@ mda_top,synth_cells,16963
 mda_top,timed_endpoints,24482
 mda_top,wire_length_um,1.74896e+06
 mda_top_133,bench_patch_cycles,5121
-mda_top_133,cell_area_um2,409955
+mda_top_133,cell_area_um2,412892
 mda_top_133,core_area_um2,3.69488e+06
 mda_top_133,die_area_um2,6.26889e+06
 mda_top_133,excepted_endpoints,534
 mda_top_133,exceptions,13
-mda_top_133,hold_slack_ns,0.067346
+mda_top_133,hold_slack_ns,0.08488
 mda_top_133,max_delays_ns,7.5
 mda_top_133,patch_time_ns,38407.5
 mda_top_133,period_ns,7.5
-mda_top_133,power_mw,84.8527
-mda_top_133,setup_slack_ns,0.458168
-mda_top_133,synth_cells,16983
-mda_top_133,timed_endpoints,24489
-mda_top_133,wire_length_um,1.76332e+06
+mda_top_133,power_mw,54.0151
+mda_top_133,setup_slack_ns,0.399151
+mda_top_133,synth_cells,16962
+mda_top_133,timed_endpoints,24521
+mda_top_133,wire_length_um,1.7814e+06
 mda_top_eco,bench_patch_cycles,5121
 mda_top_eco,cell_area_um2,409017
 mda_top_eco,core_area_um2,3.69488e+06
