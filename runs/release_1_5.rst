@@ -68,8 +68,9 @@ the rest of ``make signoff``:
        rebuilt, levels, faults``
      - 3, 1,330 s
    * - ``mda_top_133``
-     - ``SIGNOFF PASS mda_top_133: @TOPREL@``
-     - 6, @TOPRELTIME@
+     - ``SIGNOFF PASS mda_top_133: 31 passed; not applicable: frozen,
+       rebuilt, faults``
+     - 6, 1,283 s
 
 A release run over 10,000 cells leaves the kit's extra DRC rules out by the
 command's own rule, so the four top GDS files were judged with them by
