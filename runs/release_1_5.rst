@@ -337,6 +337,11 @@ The SRAM clock pins lead their launching registers by 0.710 to 0.954 ns
 ``runs/mda_top_133_routed.png`` is this run's routed top (``make
 picture-routed-mda_top_133``).
 
+The kit's stricter antenna deck, with the changes that the sign-off
+command's notes give, was run with KLayout on this run's top GDS of the
+grade, as for release 1.4 (1,066 s, 2 threads): 0 items in its 31
+categories.
+
 Development build
 -----------------
 
@@ -454,6 +459,8 @@ What was not run or not judged
   cluster against 150 um; the top's cells leave 627 um2 under 54%; the
   partition's hold at the fast corner is +0.070 ns; the tightest early
   budget is ``rd_a_valid`` at +0.046 ns.
+* The stricter antenna deck ran on the grade's top GDS only. The other top
+  GDS files of this release are release 1.4's in geometry.
 * Power is sign-off's, from a run without cell delays, so glitch power is
   left out, as in release 1.4. The plan's figures per gate are estimates;
   only the level totals are measured.

@@ -162,3 +162,4 @@ release_1_5_corr_133,2026-12-23,83af523,mda_corr_133,sign-off,0.577,0.000,0.070,
 release_1_5_top_133,2026-12-23,83af523,mda_top_133,sign-off,0.399,0.000,0.085,,0,412892,53.9,"SIGNOFF PASS with 30 checks, extra DRC rules included, 54.02 mW; layout byte for byte power15_top's (runs/release_1_5.rst)"
 release_1_5_release_corr_133,2026-12-23,83af523,mda_corr_133,sign-off --release,0.577,0.000,0.070,,0,254989,52.9,"SIGNOFF PASS with 30 checks on the release_1_5 build (runs/release_1_5.rst)"
 release_1_5_release_top_133,2026-12-23,83af523,mda_top_133,sign-off --release,0.399,0.000,0.085,,0,412892,53.9,"SIGNOFF PASS with 31 checks on the release_1_5 build (runs/release_1_5.rst)"
+release_1_5_antenna_133,2026-12-23,83af523,mda_top_133,stricter antenna deck (by hand),,,,,0,,,"the grade top GDS of release_1_5, 1066 s, 0 items in 31 categories (runs/release_1_5.rst)"
