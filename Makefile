@@ -62,10 +62,40 @@ FORCE:
 .DEFAULT_GOAL := test
 CI_OUT = build/ci
 
-test: check-tools test-stamp test-cases test-function test-eco test-eco2 test-gating test-techmap bench-unit ci-corr
-	$(MAKE) --no-print-directory synth-mda_top B=$(CI_OUT)/mda_top CORR_VIEWS=none
-	signoff run signoff/mda_top.toml --early $(CI_OUT)/mda_top/synth.v -j $(THREADS) --out $(CI_OUT)/mda_top.early
+test: check-tools test-stamp test-cases test-function test-eco test-eco2 test-gating test-techmap bench-unit ci-corr \
+    test-early
 	@echo "CI passed"
+
+# Early sign-off of each signed-off level that CI does not place, on its
+# synthesized netlist, side by side. A top is synthesized before its
+# partition has views (CORR_VIEWS = none). The ECO top keeps the frozen top's
+# netlist, so it is judged on the netlist of mda_top. The ECO partition and
+# the top with both changes are synthesized from their patched trees by
+# their base level's recipe, as their own flows do; the second against no
+# partition view, where its flow reads the ECO partition's.
+CI_EARLY_LEVELS = mda_top mda_top_eco mda_top_eco2 mda_top_133 mda_corr_133 mda_corr_eco
+CI_EARLY_JOBS = 2
+CI_EARLY_THREADS = $(shell echo $$(( $(THREADS) / $(CI_EARLY_JOBS) > 1 ? $(THREADS) / $(CI_EARLY_JOBS) : 1 )))
+ci_netlist = $(CI_OUT)/$(if $(filter mda_top_eco,$(1)),mda_top,$(1))/synth.v
+.PHONY: test-early $(addprefix ci-early-,$(CI_EARLY_LEVELS)) $(addprefix ci-synth-,$(CI_EARLY_LEVELS))
+test-early: eco-tree eco2-tree gating-tree
+	+$(MAKE) --no-print-directory -j $(CI_EARLY_JOBS) $(addprefix ci-early-,$(CI_EARLY_LEVELS))
+$(addprefix ci-early-,$(CI_EARLY_LEVELS)): ci-early-%: ci-synth-%
+	signoff run signoff/$*.toml --early $(call ci_netlist,$*) -j $(CI_EARLY_THREADS) --out $(CI_OUT)/$*.early
+ci-synth-mda_top ci-synth-mda_top_133:
+	+$(call level_make,$(patsubst ci-synth-%,%,$@)) B=$(CI_OUT)/$(patsubst ci-synth-%,%,$@) CORR_VIEWS=none \
+	  THREADS=$(CI_EARLY_THREADS) synth
+ci-synth-mda_top_eco: ci-synth-mda_top
+ci-synth-mda_corr_133:
+	+$(call level_make,mda_corr_133) B=$(CI_OUT)/mda_corr_133 THREADS=$(CI_EARLY_THREADS) synth
+# Both grade levels read the gating tree's stamp, one at a time
+ci-synth-mda_top_133: | ci-synth-mda_corr_133
+ci-synth-mda_corr_eco:
+	+$(call level_make,mda_corr) B=$(CI_OUT)/mda_corr_eco LEVEL_BUILD=$(PROJECT_ROOT)/$(CI_OUT)/mda_corr_eco \
+	  RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(CI_EARLY_THREADS) synth
+ci-synth-mda_top_eco2:
+	+$(call level_make,mda_top) B=$(CI_OUT)/mda_top_eco2 LEVEL_BUILD=$(PROJECT_ROOT)/$(CI_OUT)/mda_top_eco2 \
+	  RTL_FILES="$(ECO2_RTL_FILES)" CORR_VIEWS=none THREADS=$(CI_EARLY_THREADS) synth
 
 # The stage stamp must fail on an input that does not exist, and pass on one
 # that does
