@@ -27,8 +27,8 @@ Clocks and resets
      - register port front end
 
 The 133 MHz grade has the same ports, registers and cycle behaviour; only
-the period of ``clk`` differs. A patch at five looks then takes 5,121
-cycles, 38.4 us.
+the period of ``clk`` differs. A patch at five looks then takes 5,120
+cycles, 38.4 us, with a sample in every cycle.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. In scan shift (``scan_mode`` = 1) both
@@ -203,9 +203,11 @@ Framing, drops and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At each patch boundary the ingest takes the next set in turn (A, B, A, ...)
-once it is armed, copies it into the tag of the half it fills and disarms
-it. ``lk_ready`` is low at a patch boundary until that set is armed and the
-half to be filled has been released by the partitions. Since ``lk_ready``
+with the first sample of the next patch, once the set is armed and the half
+to be filled has been released. Until that sample arrives the set reads as
+armed. The ingest copies the set into the tag of the half it fills and
+disarms it. ``lk_ready`` is low at a patch boundary until that set is armed
+and the half to be filled has been released by the partitions. Since ``lk_ready``
 comes from a register, up to two samples of the next patch can be taken into
 the input registers before it falls. They wait there and are processed only
 after the set has been taken.
@@ -213,6 +215,15 @@ after the set has been taken.
 A frame is a run of patches from one whose set is marked first to one whose
 set is marked last (a single patch may be both). The ingest keeps a
 frame-open state, which is clear after reset.
+
+Every patch of a frame must have the frame's look count. The look-count
+rule (``LOOKS_CHANGE``, section Settings sets) compares a write with the
+newest accepted write marked first, whether the ingest has taken that set
+or not; it does not compare the patch with the frame that is open when its
+set is taken. So software must not write a set marked first with another
+look count while patches of the open frame are still to come in sets not
+marked first. The result of a frame whose patches differ in look count is
+free.
 
 .. list-table::
    :header-rows: 1
@@ -237,12 +248,14 @@ frame-open state, which is clear after reset.
        set are dropped (the mismatching sample itself ends the drop if it
        has those values). Its set is consumed, the open frame is abandoned,
        and the drop is flagged and counted. The next patch uses the same
-       half and must be marked first to be written.
+       half and must be marked first to be written. Dropped samples are
+       taken at full rate.
    * - After a core reset
      - ``lk_ready`` stays low until the next set (A) is armed. The ingest
        then drops samples up to and including one with look N-1, line 1 and
-       last set, where N is that set's look count. This drop is flagged and
-       counted when set A is armed, and consumes no set. The ingest cannot
+       last set, where N is that set's look count. Dropped samples are
+       taken at full rate. This drop is flagged and counted when set A is
+       armed, and consumes no set. The ingest cannot
        tell bin 0 from any other bin, so the first patch after a reset is
        lost even when the source starts cleanly.
    * - A discarded patch that mismatches
@@ -566,7 +579,8 @@ unchanged. A write to a set is ignored and flagged in these cases:
    * - Range block above 3 with N of 6 or more
      - ``BLOCK_RANGE``
    * - Not marked first, and N differs from the look count of the newest
-       accepted write marked first (none after reset)
+       accepted write marked first (after reset, until a write marked first
+       is accepted, every write not marked first is refused)
      - ``LOOKS_CHANGE``
 
 A write that meets several of these cases sets every flag that applies.
@@ -585,8 +599,9 @@ nothing.
      - The write is refused with ``SET_BUSY``
    * - Commit and a fit start with nothing pending
      - The commit waits for the next fit
-   * - ``PINV`` write and a fit start while a commit is pending
-     - The write is refused with ``PINV_BUSY``
+   * - ``PINV`` write or commit and a fit start while a commit is pending
+     - The write or commit is refused with ``PINV_BUSY``, and the pending
+       commit applies to the fit that starts
    * - ``STATUS`` clear and an event on the same bit
      - The flag stays set
    * - ``DROPS`` write and a drop or discard
@@ -623,7 +638,7 @@ Status flags
      - a range block above 3 at six or more looks
    * - 3
      - ``LOOKS_CHANGE``
-     - a look count change without first
+     - a settings write refused by the look-count rule
    * - 4
      - ``ARM_UNWRITTEN``
      - an arm of a set not written since reset
@@ -642,6 +657,14 @@ Status flags
    * - 10
      - ``ABANDON``
      - an open frame abandoned by a drop or a new first patch
+
+A register access's own flags are set before its acknowledge, and the drop
+after reset is flagged and counted before the acknowledge of the arm of set
+A. A flag or count of the look stream (``DROP``, ``DISCARD``, ``ABANDON``
+and the ``DROPS`` counters) changes within eight ``clk`` cycles of the edge
+that transfers the sample that causes it or, for a sample that waits at a
+patch boundary, of the take of its patch's set. A read in that window may
+see either value.
 
 Correlator partition ports
 --------------------------

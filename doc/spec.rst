@@ -119,8 +119,9 @@ Per-patch settings are held in two sets, A and B, following the dual
 configuration register groups of "一种低功耗高效率CNN加速器设计和实现"
 (A low-power, high-efficiency CNN accelerator design and implementation),
 section 2. Software writes a set and then arms it. At each patch start the
-ingest takes the set in turn, copies it into the tag of the half it fills and
-disarms it. The tag then travels with the half to the scheduler and the
+ingest takes the set in turn with the patch's first sample, once the set is
+armed and the half to be filled has been released, copies it into the tag of
+the half it fills and disarms it. The tag then travels with the half to the scheduler and the
 partitions, so a set is free again one patch ahead and the units that work on
 different patches never read the same set. The rules for refused writes,
 drops and frames are in ``interface.rst``.
@@ -394,8 +395,9 @@ stream b, then the peak, control, clock, reset and scan pins, with 8.4 um
 between groups. The group spans 264 um of the 540.54 um edge. The surface
 SRAM stands unrotated in the north-west corner of the partition's core, with
 its pins facing the correlator logic below it. Partitions route on Metal1 to
-Metal5 with a grid of Metal5 and TopMetal1 straps, and their supply pins are
-the TopMetal1 straps. The top routes signals on Metal1 to Metal5, has
+Metal5. Their grid joins the Metal1 rails to TopMetal1 straps (2.2 um wide at
+a 75.6 um pitch) through via stacks, with Metal5 straps only over the surface
+SRAM, and their supply pins are the TopMetal1 straps. The top routes signals on Metal1 to Metal5, has
 TopMetal1 straps outside the partitions and TopMetal2 straps across the die,
 and joins each partition from TopMetal2. A bank blocks Metal1 to Metal4, so
 signals cross it only on Metal5, east to west. The global router keeps
@@ -961,7 +963,8 @@ Power
 -----
 
 Release 1.4's grade draws 84.85 mW at the top and 13.23 mW in each partition
-on the ``workload`` run (5,121 cycles a patch, 402.1 us at 7.5 ns, typical
+on the ``workload`` run (5,121 cycles a patch, as the bench's look source
+idles one cycle before each patch; 402.1 us at 7.5 ns, typical
 corner, run ``release_1_4``). The top's figure counts each partition at its
 own run's power, so the top's own share is 84.85 - 4 x 13.23 = 31.94 mW.
 Release 1.5 cuts both by gating the clocks of register groups that load in
