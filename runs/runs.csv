@@ -163,3 +163,4 @@ release_1_5_top_133,2026-12-23,83af523,mda_top_133,sign-off,0.399,0.000,0.085,,0
 release_1_5_release_corr_133,2026-12-23,83af523,mda_corr_133,sign-off --release,0.577,0.000,0.070,,0,254989,52.9,"SIGNOFF PASS with 30 checks on the release_1_5 build (runs/release_1_5.rst)"
 release_1_5_release_top_133,2026-12-23,83af523,mda_top_133,sign-off --release,0.399,0.000,0.085,,0,412892,53.9,"SIGNOFF PASS with 31 checks on the release_1_5 build (runs/release_1_5.rst)"
 release_1_5_antenna_133,2026-12-23,83af523,mda_top_133,stricter antenna deck (by hand),,,,,0,,,"the grade top GDS of release_1_5, 1066 s, 0 items in 31 categories (runs/release_1_5.rst)"
+ci_early,2026-12-23,d841bc1,all seven,early sign-off (CI),,,,,,,,"SIGNOFF PARTIAL with 4 checks passed at every level, six on synthesized netlists; .ci/run passed in 1680 s; a line naming no port in the grade top's SDC failed it (runs/ci_early.rst)"
